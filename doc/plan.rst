@@ -247,24 +247,51 @@ flush with the north edge with its pins facing into the block. The link pins
 and the DS front end are on the pad-side edge, every pin to the top is on the
 inner edge, and the transmit buffer lies between.
 
-The chip core is 2,311.68 x 2,553.6 um inside a die of 3,037.44 x 3,279.36 um.
-The west column holds ``u_port1`` above ``u_port2``, and the east column below
-the kept corner holds ``u_port3`` above ``u_port4``, 40.32 um in from the core's
-edges and 22.96 um apart. The north band west of the kept corner is 1,733.76 x
-851.2 um. It holds the eight packet-memory banks in two rows of facing pairs,
-each pair facing a logic channel for its input muxes and ``DOUT`` flops, and east
-of them the staging SRAM turned R270 with its pins towards ``rmap_target``. The
-nine 256 x 48 SRAMs take 638,000 um2 of that band. The first chip layout placed
-762,000 um2 there in all, and the band's height, a third of the core, was chosen
-to bring that to 52%. The centre column between the partitions (333 um wide)
-holds the switch, the routing table and the register file. Clock root,
-dividers, reset and test control are by the south pads, and each
-``rx_clk_rec`` is by its port's pads.
+The chip's outline follows from the partitions and the outline goal of the
+specification (8.9 mm2 of die). The west column holds ``u_port1`` above
+``u_port2``, and the east column below the kept corner holds ``u_port3`` above
+``u_port4``, each 40.32 um in from the core's edges and 22.96 um apart. A column
+is therefore 1,446.76 um high, and it must end below the kept corner, which
+takes the top third of the core. That needs a core at least 2,170.1 um high; we
+use 2,200.8 um, which leaves about 20 um between the upper partitions and the
+north band. The pad ring adds 362.88 um on every side (140 um of bond pad and
+seal ring, 180 um of pad, and 42.88 um for the core ring and the wires from the
+pads), so at that height the goal allows a core up to 2,315 um wide. We use
+2,311.68 um, which puts 334.08 um between the partitions' inner edges for the
+centre column. The die is 3,037.44 x 2,926.56 um (8.889 mm2), and every edge of
+core and die lies on the 3.36 um grid that both track pitches share.
+
+============================== ================ ============ ==============
+Region                         Size (um)        Area (um2)   Holds
+============================== ================ ============ ==============
+kept corner                    577.92 x 733.6   423,960      nothing
+north band                     1,733.76 x 733.6 1,271,400    9 SRAMs, logic
+centre column                  334.08 x 1,467.2 490,000      switch, table
+partitions (four)              948.48 x 691.74  2,624,400    ports
+channels and edge strips                        276,000      pad logic
+============================== ================ ============ ==============
+
+The north band holds the eight packet-memory banks in two rows of facing
+pairs. Each pair faces a 100.8 um logic channel for its input muxes and
+``DOUT`` flops, and east of them stands the staging SRAM, turned R270 with its
+pins towards ``rmap_target``. The centre column holds the switch, the routing
+table at its head and the register file. Clock root, dividers, reset and test
+control are by the south pads, and each ``rx_clk_rec`` is by its port's pads.
+Every space around a partition, to a core edge, to another partition or to the
+north band, is within 50 um.
 
 Utilization is the standard-cell area plus the macro area over the core area,
 on the synthesized netlist at the floorplan: 54% for each partition, and 52% for
 the top over the L-shaped core less the partitions and channels, reported for
-each top region too.
+each top region too. The top's 958,961 um2 at the floorplan (scan flops
+included) over the band and the column come to 54.4%. The nine 256 x 48 SRAMs
+alone fill 50.2% of the band, so the band cannot be at 52% with the staging
+SRAM in it and the die within its goal; placed, it comes to 62.2% and the
+centre column to 38.4% (run chip-route-7). ``scripts/check_chip_floorplan.tcl``
+measures the areas on the rows that the flow makes, a little inside the
+nominal boxes above. It holds the outline (die against the goal, every space around a partition, the
+kept corner's proportions), the top's utilization to 52% within five points,
+and every region under the 70% that routes.
 
 Power
 -----

@@ -182,6 +182,46 @@ foreach first $pad_boxes {
   }
 }
 
+# Outline
+# The die is held to the outline goal of the specification's limits, and
+# every space around a partition to the 50 um that channels may take.
+set limits [read [open $root/signoff/spw_router.limits.toml]]
+if {![regexp {\[\[goal\]\]\s*figure\s*=\s*"die_area_um2"\s*max\s*=\s*([0-9.]+)} $limits -> die_limit]} {
+  error "no die_area_um2 goal in signoff/spw_router.limits.toml"
+}
+set die_box [$block getDieArea]
+set die_area [expr {double([$die_box dx]) * [$die_box dy] / $dbu / $dbu}]
+puts [format "outline: die %.2f x %.2f um, %.0f um2 (goal %.0f)" [expr {[$die_box dx] / double($dbu)}] [expr {[$die_box dy] / double($dbu)}] $die_area $die_limit]
+if {$die_area > $die_limit} {
+  miss [format "die area %.0f um2 is over the goal of %.0f um2" $die_area $die_limit]
+}
+proc space {label value} {
+  puts [format "outline: %-36s %7.2f um" $label $value]
+  if {$value < 0 || $value > 50.0} {
+    miss [format "%s is %.2f um, not 0 to 50 um" $label $value]
+  }
+}
+foreach name {u_port1 u_port2 u_port3 u_port4} {
+  set box [[$block findInst $name] getBBox]
+  if {$name in {u_port1 u_port2}} {
+    space "$name to the west core edge" [expr {([$box xMin] - [$core xMin]) / double($dbu)}]
+  } else {
+    space "$name to the east core edge" [expr {([$core xMax] - [$box xMax]) / double($dbu)}]
+  }
+  if {$name in {u_port2 u_port4}} {
+    space "$name to the south core edge" [expr {([$box yMin] - [$core yMin]) / double($dbu)}]
+  } else {
+    space "$name to the north band" [expr {[lindex $kept_corner 1] - [$box yMax] / double($dbu)}]
+  }
+}
+set corner_width [expr {[lindex $kept_corner 2] - [lindex $kept_corner 0]}]
+set corner_height [expr {[lindex $kept_corner 3] - [lindex $kept_corner 1]}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+if {abs($corner_width - $core_width / 4.0) > 0.01 || abs($corner_height - $core_height / 3.0) > 0.01} {
+  miss [format "kept corner is %.2f x %.2f um, not a quarter of %.2f by a third of %.2f" $corner_width $corner_height $core_width $core_height]
+}
+
 # Partitions
 dict for {name place} $partitions {
   lassign $place x y orientation

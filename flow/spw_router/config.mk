@@ -51,18 +51,20 @@ export PRE_FLOORPLAN_TCL = $(CHIP_DIR)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHIP_DIR)/scan_stitch.tcl
 
 # Floorplan
-# The core is 2,311.68 x 2,553.6 um. The kept corner takes a quarter of the
-# width and a third of the height, so the north band west of it is
-# 1,733.76 x 851.2 um. The nine 256 x 48 SRAMs and the packet memory's and
-# RMAP target's logic placed 762,000 um2 there in the first chip layout,
-# which is 51.6% of that band. The two partitions of a column (691.74 um
-# each, with 40.32 um below and 22.96 um between them) end 255.6 um below
-# the band. The die adds 362.88 um on every side for 140 um of bond pad and
-# seal ring, 180 um of pad, and 42.88 um for the core ring and the wires
-# from the pads. Every edge of core and die lies on the 3.36 um grid, the
-# least common multiple of the 0.48 um and 0.42 um tracks.
-export DIE_AREA = 0 0 3037.44 3279.36
-export CORE_AREA = 362.88 362.88 2674.56 2916.48
+# The core is 2,311.68 x 2,200.8 um, the outline derived in the design plan
+# (Floorplan): the two partitions of a column (691.74 um each, 40.32 um above
+# the core's south edge and 22.96 um apart) end 20.44 um below the kept
+# corner, which takes a quarter of the width and a third of the height. The
+# north band west of it is 1,733.76 x 733.6 um and holds the packet memory's
+# two rows of facing bank pairs (673.12 um high) and the staging SRAM; the
+# centre column between the partitions is 334.08 um wide. The die adds
+# 362.88 um on every side for 140 um of bond pad and seal ring, 180 um of
+# pad, and 42.88 um for the core ring and the wires from the pads, which
+# gives 3,037.44 x 2,926.56 um (8.889 mm2). Every edge of core and die lies
+# on the 3.36 um grid, the least common multiple of the 0.48 um and 0.42 um
+# tracks.
+export DIE_AREA = 0 0 3037.44 2926.56
+export CORE_AREA = 362.88 362.88 2674.56 2563.68
 export MAKE_TRACKS = $(PROJECT_ROOT)/flow/spw_port/tracks.tcl
 export FASTROUTE_TCL = $(CHIP_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -10,7 +10,11 @@
 source $::env(CHIP_DIR)/regions.tcl
 
 set bank_gap 20.16
-set channel 84.0
+# An 84 um channel overflowed global routing by 25 edges where the two
+# columns of banks meet, once the band had shrunk to 733.6 um and the pair
+# rows left only 60 um above the partitions (first run of the 8.9 mm2
+# outline). The channels take 16.8 um more each of that.
+set channel 100.8
 set pair_gap 30.0
 
 proc place_fixed {name x y orientation} {
