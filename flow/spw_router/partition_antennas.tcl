@@ -13,7 +13,12 @@ proc add_diode {net x y} {
   set diode [odb::dbInst_create [ord::get_db_block] $master partition_antenna_[incr ::antenna_diodes]]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
+  # The link pad nets are dont_touch (post_cts.tcl), which a diode does not
+  # change.
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm A] connect $net
+  $net setDoNotTouch $held
 }
 
 foreach inst [$block getInsts] {

@@ -14,6 +14,7 @@ estimate_parasitics -placement
 # on the root net.
 source /opt/signoff/sdc.tcl
 source $::env(PROJECT_ROOT)/flow/clock_fanout.tcl
+source $::env(CHIP_DIR)/clock_lib.tcl
 set block [ord::get_db_block]
 set core_root [[[$block findInst u_clk_rst_ctrl.u_mux_core.u_cell] findITerm X] getNet]
 set dividers {}
@@ -39,8 +40,6 @@ set roots {
   clk_link u_clk_rst_ctrl.u_mux_link.u_cell
   clk_cfg u_clk_rst_ctrl.u_mux_cfg.u_cell
 }
-set delay_cells {sg13g2_dlygate4sd3_1 0.75 sg13g2_dlygate4sd1_1 0.35 sg13g2_buf_4 0.12}
-
 proc clock_means {roots} {
   set means {}
   foreach {clock root} $roots {
@@ -60,14 +59,7 @@ foreach {clock root} $roots {
     if {$gap < 0.08} {
       break
     }
-    # largest cell that does not overshoot the gap
-    set chosen sg13g2_buf_4
-    foreach {cell delay} $delay_cells {
-      if {$delay <= $gap} {
-        set chosen $cell
-        break
-      }
-    }
+    set chosen [lindex [pick_delay_cell $gap] 0]
     set driver [get_pins $root/X]
     set loads {}
     foreach pin [get_pins -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
@@ -93,39 +85,17 @@ puts "post_cts: $added balancing cells, mean register arrival at slow after: [cl
 # clk_core had 1.9 ns of skew in the flat timing. Each register tree of the
 # top is therefore delayed at its root buffer to the latest partition's
 # flops, and each SRAM clock pin to 0.4 ns before them. The SRAMs keep that
-# much of an early clock for their hold times of up to 1.0 ns.
-proc partition_insertion {liberty} {
-  set text [read [open $liberty]]
-  set insertion {}
-  foreach clock {clk_core clk_link clk_cfg} {
-    set start [string first "pin(\"$clock\")" $text]
-    if {$start < 0} {
-      error "post_cts: no pin $clock in $liberty"
-    }
-    set block [string range $text $start [expr {$start + 4000}]]
-    if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> latest] ||
-        ![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $block -> earliest]} {
-      error "post_cts: no clock tree path for $clock in $liberty"
-    }
-    dict set insertion $clock [expr {($latest + $earliest) / 2.0}]
-  }
-  return $insertion
-}
-
-proc delay_chain_to {pin target measure label delay_cells dbu} {
+# much of an early clock for their hold times of up to 1.0 ns. The estimates
+# here differ from the routed wires by up to 0.9 ns from branch to branch,
+# so eco_clock.tcl balances the trees again on the routed database.
+proc delay_chain_to {pin target measure label dbu} {
   set added 0
   for {set round 0} {$round < 16} {incr round} {
     set gap [expr {$target - [eval $measure]}]
     if {$gap < 0.08} {
       break
     }
-    set chosen sg13g2_buf_4
-    foreach {cell delay} $delay_cells {
-      if {$delay <= $gap} {
-        set chosen $cell
-        break
-      }
-    }
+    set chosen [lindex [pick_delay_cell $gap] 0]
     set box [[sta::sta_to_db_pin $pin] getBBox]
     incr ::skew_cells
     insert_buffer -buffer_cell $chosen -load_pins $pin \
@@ -136,6 +106,30 @@ proc delay_chain_to {pin target measure label delay_cells dbu} {
   }
   return $added
 }
+
+# Partition clock pins
+# Each partition clock pin gets a buffer of its own beside it. The tree's
+# leaf otherwise reaches the 0.12 pF pin over a long wire, whose estimate
+# here was up to 0.9 ns later than the routed and extracted wire (run
+# chip-route-6), and the routed balancing in eco_clock.tcl needs every
+# partition pin on a net of its own.
+set partition_buffers 0
+foreach clock {clk_core clk_link clk_cfg} {
+  foreach pin [get_pins -quiet "*/$clock"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "spw_port"} {
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    incr partition_buffers
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_16 \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name partition_clock_$partition_buffers -net_name partition_clock_net_$partition_buffers
+  }
+}
+if {$partition_buffers != 12} {
+  error "post_cts: expected 12 partition clock pins, buffered $partition_buffers"
+}
+estimate_parasitics -placement
 
 set insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]
 set target [tcl::mathfunc::max {*}[dict values [clock_means $roots]]]
@@ -157,7 +151,7 @@ foreach inst [get_cells -quiet clkbuf_regs_*] {
     continue
   }
   set clock [get_name [lindex $clocks 0]]
-  delay_chain_to $input $target [list mean_clock_arrival $clock slow] registers $delay_cells $dbu
+  delay_chain_to $input $target [list mean_clock_arrival $clock slow] registers $dbu
 }
 puts "post_cts: $::skew_cells delay cells ahead of the register trees, mean arrival at slow [clock_means $roots]"
 
@@ -166,7 +160,7 @@ foreach pin [get_pins -quiet {*/A_CLK */B_CLK}] {
   if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
     continue
   }
-  incr sram_cells [delay_chain_to $pin [expr {$target - 0.4}] [list get_property $pin arrival_max_rise] sram $delay_cells $dbu]
+  incr sram_cells [delay_chain_to $pin [expr {$target - 0.4}] [list get_property $pin arrival_max_rise] sram $dbu]
 }
 puts "post_cts: $sram_cells delay cells at SRAM clock pins"
 
@@ -207,6 +201,19 @@ estimate_parasitics -placement
 # Fan-out of eight on every clock net (see flow/clock_fanout.tcl)
 split_clock_fanout 8
 estimate_parasitics -placement
+
+# Link inputs
+# Each receive clock is Din xor Sin, formed beside the pads, and Din and Sin
+# go on to the partition's sampling flops. A delay cell that hold repair put
+# on Din (0.72 ns at slow, run chip-route-6) shifted the data against its
+# own clock and cost 0.33 ns of the 6 ns outside budget in flat timing,
+# while hold without it has about 0.4 ns to spare at the fast corner. The
+# pad nets are therefore left as they are.
+foreach port {1 2 3 4} {
+  foreach signal {din sin} {
+    set_dont_touch [get_nets -of_objects [get_pins u_pad_spw_$signal$port/p2c]]
+  }
+}
 
 repair_timing_helper
 detailed_placement

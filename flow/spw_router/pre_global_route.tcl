@@ -40,7 +40,7 @@ set ::hold_cells 0
 foreach entry $found {
   lassign $entry startpoint endpoint slack
   set end_pin [get_pins -quiet $endpoint]
-  if {$end_pin eq ""} {
+  if {$end_pin eq "" || [[[sta::sta_to_db_pin $end_pin] getNet] isDoNotTouch]} {
     continue
   }
   set reference [get_property [get_cells -of_objects $end_pin] ref_name]
