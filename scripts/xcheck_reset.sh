@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Four-state reset check of spw_router: no spw_dout, spw_sout or scan_out bit
-# may be X or Z after reset. Files given as arguments replace the RTL file of
-# the same name. Exits 0 on pass, 1 on an unknown output, 2 when it cannot run.
+# Four-state reset check of spw_router from an X, an all-ones and an all-zeros
+# start: every domain reset must be asserted by the pad reset, and no
+# spw_dout, spw_sout or scan_out bit may be X or Z after it. Files given as
+# arguments replace the RTL file of the same name. Exits 0 on pass, 1 on a
+# failure from any start, 2 when it cannot run.
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
@@ -12,7 +14,7 @@ if [ -z "${PDK_ROOT:-}" ]; then
   exit 2
 fi
 kit="$PDK_ROOT/ihp-sg13g2/libs.ref"
-for tool in iverilog vvp; do
+for tool in iverilog vvp iverilog-vpi; do
   if ! command -v "$tool" > /dev/null; then
     echo "xcheck: $tool not found" >&2
     exit 2
@@ -45,7 +47,7 @@ kit_models=(
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v"
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
 )
-for file in "${kit_models[@]}" "$root/tb/xcheck/spw_router_xcheck.v"; do
+for file in "${kit_models[@]}" "$root/tb/xcheck/spw_router_xcheck.v" "$root/tb/xcheck/start_state.c"; do
   if [ ! -f "$file" ]; then
     echo "xcheck: missing $file" >&2
     exit 2
@@ -61,15 +63,33 @@ if ! iverilog -g2012 -DFUNCTIONAL -s spw_router_xcheck -o "$out/xcheck.vvp" \
   exit 2
 fi
 
-vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
-status=$?
-grep "^XCHECK" "$out/run.log"
-if grep -q "^XCHECK PASS" "$out/run.log"; then
-  exit 0
+# $start_state, which sets every flop of a two-valued start
+if ! (cd "$out" && iverilog-vpi --name=start_state "$root/tb/xcheck/start_state.c") > "$out/vpi.log" 2>&1; then
+  cat "$out/vpi.log" >&2
+  echo "xcheck: the start_state module did not build" >&2
+  exit 2
 fi
-if grep -q "^XCHECK FAIL" "$out/run.log"; then
+
+failed=0
+undecided=0
+for start in x ones zeros; do
+  log="$out/run_$start.log"
+  vvp -n -M "$out" -m start_state "$out/xcheck.vvp" +start=$start > "$log" 2>&1
+  status=$?
+  grep "^XCHECK" "$log"
+  if grep -q "^XCHECK FAIL from $start" "$log"; then
+    failed=1
+  elif ! grep -q "^XCHECK PASS from $start" "$log"; then
+    tail -n 20 "$log" >&2
+    echo "xcheck: the run from the $start start ended without a verdict (vvp exit $status)" >&2
+    undecided=1
+  fi
+done
+
+if [ "$failed" = 1 ]; then
   exit 1
 fi
-tail -n 20 "$out/run.log" >&2
-echo "xcheck: the simulation ended without a verdict (vvp exit $status)" >&2
-exit 2
+if [ "$undecided" = 1 ]; then
+  exit 2
+fi
+exit 0
