@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: signoff scan-shift ci model cases check-cases unit bench bench-port bench-router mutants \
-        flow-ci xcheck signoff clean-signoff own-checks
+        flow-ci xcheck signoff clean-signoff own-checks views
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 CHIP_FLOW := $(MAKE) --no-print-directory -f flow/spw_router.mk
@@ -55,12 +55,13 @@ xcheck:
 clean-signoff:
 	rm -rf build/signoff build/ci
 
-# partition to placement with its checks, chip synthesis with its early run
+# both levels to placement with their floorplan checks, the partition's scan
+# shift, and each level's early run
 flow-ci:
 	$(FLOW) place check
 	scripts/scan_shift.sh build/spw_port/results 1
 	$(SIGNOFF) run signoff/spw_port.toml --early build/spw_port/results/3_place.odb --out build/ci/spw_port.early
-	$(CHIP_FLOW) chip-synth
+	$(CHIP_FLOW) chip-check
 	$(SIGNOFF) run signoff/spw_router.toml --early build/spw_router/results/1_2_yosys.v --out build/ci/spw_router.early
 
 # Make stops at the first failing step, so reaching the summary means all passed.
@@ -79,12 +80,14 @@ scan-shift:
 	scripts/scan_shift.sh build/spw_router/results 6 build/spw_port/results
 
 # The project's own checks of the finished levels: cells and utilization as
-# placed, static IR drop across the levels, and flat timing of the whole
-# hierarchy in both modes. Each writes build/own/NAME/summary.txt with a
+# placed, static IR drop across the levels, flat timing of the whole
+# hierarchy in both modes, and the chip's signals kept below the top metals
+# but at the bond pads. Each writes build/own/NAME/summary.txt with a
 # PASS or MISS line per figure, and all run before the target fails.
 own-checks:
 	@failed=""; \
 	openroad -no_init -exit scripts/check_cells.tcl || failed="$$failed cells"; \
+	openroad -no_init -exit scripts/check_top_layer.tcl || failed="$$failed top-layer"; \
 	scripts/check_ir.sh || failed="$$failed ir"; \
 	scripts/flat_timing.sh || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "make own-checks: failed:$$failed"; exit 1; fi
@@ -103,3 +106,9 @@ signoff:
 	$(SIGNOFF) run signoff/spw_router.toml -j 6 || failed="$$failed spw_router"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# Hand-off views of both levels in build/views, each checked as it is written
+views:
+	$(FLOW) finish views
+	$(CHIP_FLOW) chip-gds
+	scripts/write_views.sh
