@@ -1,0 +1,620 @@
+Pomeroy-RTR integration notes
+=============================
+
+Pomeroy-RTR (``spw_router``) is a padded die in IHP SG13G2 with 49 pads. 33 of
+them carry signals (19 inputs on ``sg13g2_IOPadIn``, 14 outputs on
+``sg13g2_IOPadOut16mA``) and 16 carry supplies. The core runs from ``VDD`` at
+1.2 V and the pad ring from ``IOVDD`` at 3.3 V, and both are timed from 1.08 V
+and 3.0 V at the slow corner to 1.32 V and 3.6 V at the fast one. Links 1 and 2
+are padded on the west side and links 3 and 4 on the east. Clock, reset and test
+pads are on the south side, and the north side carries supply pads only. The
+link partition ``spw_port`` inside it is a hardened block with LEF and Liberty
+views, and it can be placed in another design. What the pins and registers do
+is given in the interface document, and how the chip is built in the design
+plan.
+
+Die and pads
+------------
+
+The die is 3,037.44 x 2,926.56 um (8.889 mm2), and its core runs from 362.88 um
+to 2,674.56 um in x and from 362.88 um to 2,563.68 um in y. The 362.88 um band
+on each side holds 140 um for the bond pads and the seal ring, 180 um for the
+pad cells, and 42.88 um for the core ring and the wires from the pads. A pad is
+80 um wide along its side, and its ``bondpad_70x70`` lies outside it, centred
+on it, with the signal pin on TopMetal2.
+
+Each link's four pads (``spw_dout``, ``spw_sout``, ``spw_din`` and ``spw_sin``,
+from south to north) are centred on the link pins of its partition, so that the
+receive clock is formed from ``Din`` and ``Sin`` over short wires of equal
+length. A pad-ring supply pair sits between the two links of a side. The south
+side holds each chain's ``scan_in`` and ``scan_out`` as a pair, a core supply
+pair on either side of the middle, and ``test_mode``, ``clk_scan``,
+``clk_core``, ``rst_n`` and ``scan_en`` in the middle below the clock root.
+The north side holds two pairs each of core and pad-ring supply pads. Fillers
+close the gaps in the ring, so the pad-ring supplies run through all pads by
+abutment.
+
+The table below is generated from the finished database. Coordinates are the
+centres of the pad cells and of their bond pads, in um from the die's south-west
+corner. Pads are counted along each side from its west end on the north and
+south sides and from its south end on the east and west sides. After any change
+to the pad ring the table is written again from the project's root with::
+
+    openroad -no_init -exit scripts/pad_table.tcl
+
+The script reads ``build/spw_router/results/6_final.odb`` unless ``CHECK_DB``
+names another database. It stops without writing the table when a pad has no
+bond pad, lies inside the core or is not placed, or when a signal port is not
+on exactly one pad.
+
+.. include:: pad_table.rst
+
+Clocks
+------
+
+``clk_core`` is the only functional clock from the board. The two divided
+clocks start at divider flops in ``u_clk_rst_ctrl`` that ``clk_core`` clocks,
+so each of their rising edges is a ``clk_core`` rising edge. The receive clock
+of each link is recovered on the die as ``Din xor Sin``. Each clock passes a
+mux that selects ``clk_scan`` under ``test_mode``. The functional constraints
+define the divided clocks at their muxes and the receive clocks at the XOR
+gates. The clock root, the dividers and their muxes are fixed at the foot of
+the centre column above the clock pads, and each link's XOR and mux in the
+strip between its partition and its pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Starts at
+     - Defined in the constraints at
+   * - ``clk_core``
+     - 7.518 ns (133 MHz)
+     - pad ``u_pad_clk_core``, then ``u_clk_rst_ctrl.u_mux_core``
+     - the ``clk_core`` port
+   * - ``clk_link``
+     - 15.036 ns, divided by 2
+     - flop ``u_clk_rst_ctrl.link_phase``, then ``u_mux_link``
+     - ``u_clk_rst_ctrl.u_mux_link.u_cell/X``
+   * - ``clk_cfg``
+     - 30.072 ns, divided by 4
+     - flop ``u_clk_rst_ctrl.cfg_phase``, then ``u_mux_cfg``
+     - ``u_clk_rst_ctrl.u_mux_cfg.u_cell/X``
+   * - ``rx_clk1`` to ``rx_clk4``
+     - 30.072 ns (one edge a bit at 66.5 Mb/s)
+     - ``u_rx_clk_rec``\ *n*\ ``.u_xor`` of ``spw_din[n]`` and ``spw_sin[n]``,
+       then ``u_rx_clk_rec``\ *n*\ ``.u_mux``
+     - ``u_rx_clk_rec``\ *n*\ ``.u_xor.u_cell/X``
+   * - ``clk_scan``
+     - 40.0 ns (25 MHz), shift only
+     - pad ``u_pad_clk_scan``, selected at the muxes under ``test_mode``
+     - the ``clk_scan`` port
+
+The constraints take ``clk_core`` with a 50% duty cycle and a board driver like
+an ``sg13g2_buf_4``. A synchronous clock must reach its registers within
+6.0 ns of the clock pad, partition trees included. Measured flat over both
+levels at the slow corner (run chip-route-6, ``scripts/flat_timing.sh``), the
+insertion is 4.55 ns for ``clk_core``, 4.69 ns for ``clk_link``, 4.60 ns for
+``clk_cfg`` and 4.95 ns for ``clk_scan`` in shift.
+
+Reset
+-----
+
+``rst_n`` is active low and asynchronous. It asserts all domain resets at
+once, and each domain is released on the second edge of its own clock. The
+divider flops are reset from the pad alone, through a ``clk_core``
+synchronizer, so ``clk_link`` and ``clk_cfg`` stay low while ``rst_n`` is low
+and start only after it rises. No clock need run while ``rst_n`` is low, but
+``clk_core`` must run for the release.
+
+Counting ``clk_core`` rising edges after ``rst_n`` rises, the release goes as
+follows. One edge more can be needed when ``rst_n`` rises close to an edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` edge
+     - Event
+   * - 2
+     - ``clk_core`` domain and the dividers released
+   * - 3
+     - first rising edge of ``clk_link`` and of ``clk_cfg``
+   * - 5
+     - ``clk_link`` domain released (its second edge)
+   * - 7
+     - ``clk_cfg`` domain released (its second edge)
+
+The packet memory and the staging buffer are then written with zeros in 2,048
+``clk_core`` cycles (about 15.4 us), and the routing table with invalid
+entries. RMAP accesses wait for both. All four links start by themselves, since
+``PORT_CONTROL`` resets to LinkStart and AutoStart with divisor 1. A link leaves
+``Dout`` and ``Sout`` low from reset until it reaches Started, after the 6.4 us
+and 12.8 us of ErrorReset and ErrorWait, and then sends NULLs at 9.5 Mb/s.
+
+The ``SOFT_RESET`` register resets one domain across the chip or every domain
+of one link. The request is held for eight ``clk_cfg`` cycles, and each domain
+is released on the second edge of its clock after that. A soft reset does not
+stop a clock or clear the memories. At the pins it does the following (the
+full outcome of each is in the interface document, section Resets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - At the link pins
+     - At the partition's switch ports
+   * - ``clk_core``
+     - every link goes to ErrorReset, drives ``Dout`` and ``Sout`` low and
+       starts again as ``PORT_CONTROL`` says
+     - ``sw_rx_valid`` and ``sw_tx_ready`` low and ``sw_tx_free`` 0 while the
+       buffers are in reset
+   * - ``clk_link``
+     - as for ``clk_core``
+     - as for ``clk_core``, and the switch receives an EEP for each packet cut
+       off at an input
+   * - ``clk_cfg``
+     - the links stay in Run, but ``PORT_CONTROL`` returns to its reset value,
+       so a link running at another divisor goes on at divisor 1
+     - ``cfg_*`` return to their reset values
+   * - link *n*
+     - that link goes to ErrorReset and starts again
+     - that partition's buffers are in reset, and the switch spills what is
+       routed to it
+
+Timing at the pins
+------------------
+
+The board is modelled as an ``sg13g2_buf_4`` driving each input and 10 pF on
+each output. The 10 pF lie beyond the 0.7 to 2.6 pF range of the output pad's
+Liberty, whose tables reach 30 pF. The link figures below assume divisor 1,
+where a bit takes one ``clk_link`` period (15.036 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Requirement
+     - Constraint
+     - Result (run chip-route-6)
+   * - ``spw_dout``, ``spw_sout``
+     - at the pad within 9.0 ns of the launching ``clk_link`` edge at the clock
+       pad, into 10 pF, which leaves 6.036 ns of the bit to the board
+     - output delay of 6.036 ns against ``clk_link`` at the pin
+     - met at every corner
+   * - ``spw_dout`` against ``spw_sout``
+     - skew under 1.0 ns
+     - measured by ``scripts/flat_timing.sh``
+     - 0.096 ns on like edges and 0.513 ns for a rise against a fall at slow,
+       0.030 ns on like edges at fast
+   * - ``spw_din``, ``spw_sin``
+     - each edge within 6 ns of its place in the bit, 2.0 ns of D-S skew
+       included
+     - input delay of 0 to 6.0 ns on both edges of the link's receive clock,
+       from its mean arrival at the registers
+     - met in sign-off at every corner, -0.34 ns at slow in the flat analysis
+       (see Open items)
+   * - ``rst_n``
+     - asynchronous
+     - 7.518 ns to the synchronizers, no hold check
+     - \-
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``clk_scan``
+     - static in functional mode
+     - no outside delay
+     - \-
+   * - ``scan_out``
+     - low in functional mode
+     - an AND with ``test_mode`` ahead of each pad
+     - \-
+
+Because each ``Din`` or ``Sin`` edge may lie 6 ns from its place, two edges of
+the receive clock can come 9.04 ns apart instead of 15.036 ns. The receive
+logic is timed against that spacing.
+
+Test mode and scan
+------------------
+
+Every flop but the two dividers and the four scan-out stages is a mux-D scan
+flop. Under ``test_mode`` every clock mux selects ``clk_scan``, the receive
+clocks' muxes included, and every domain reset comes straight from ``rst_n``.
+There are six chains. Chains 0 and 1 run through the top's flops, and chain
+*n* + 1 through partition *n*, where the chain of 2,706 flops with 3 lockup
+latches is followed by one plain ``clk_core`` flop of the top ahead of the
+``scan_out`` pad. No chain is inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Runs through
+     - Shift stages
+     - Lockup latches
+     - Bits compared in the shift simulation
+   * - 0
+     - top
+     - 1,438
+     - 1
+     - 1,598
+   * - 1
+     - top
+     - 1,437
+     - 1
+     - 1,597
+   * - 2 to 5
+     - ``u_port1`` to ``u_port4``, then ``scan_out_stage2`` to ``5``
+     - 2,707 each
+     - 3 each, inside the partition
+     - 2,867 each
+
+The chains hold 13,703 shift stages in all. The lengths were traced on the
+database of run chip-route-6 by ``tb/scan/scan_chains.tcl``, and the shift
+simulation of ``scripts/scan_shift.sh`` passed on that run with 14,663 bits
+compared. The simulation compares 160 bits more than each chain's length (a
+fill of alternating bits as long as the chain, four random words and a tail of
+32 bits). The partition's own chain passed the same simulation on run
+port-route-7 with 2,866 bits after 2,706 shifts.
+
+A shift at 25 MHz goes like this:
+
+1. Hold ``rst_n`` high and set ``test_mode`` high. ``clk_core`` may run or stay
+   quiet, because the muxes deselect it.
+2. Set ``scan_en`` high.
+3. Run ``clk_scan`` at 40 ns. Change ``scan_in[5:0]`` between 5 ns and 10 ns
+   after each rising edge at the pin, and read ``scan_out[5:0]`` in the last
+   10 ns before the next rising edge.
+4. A bit applied before the first edge leaves its chain after as many edges as
+   the chain has stages. For example, loading or unloading chains 2 to 5 takes
+   2,707 periods, or 108.3 us.
+
+Only shifting is timed and simulated. A capture cycle with ``scan_en`` low
+under ``test_mode`` is timed by neither mode and has not been run.
+
+Kept corner
+-----------
+
+The north-east corner of the core, a quarter of its width and a third of its
+height, is kept free for the radiation monitor and power-on reset of the
+previous part. With the core above it runs from x = 2,096.64 um to 2,674.56 um
+and from y = 1,830.08 um to 2,563.68 um (577.92 x 733.6 um). The flow ends the
+core on its last whole row of 3.78 um, at y = 2,562.84 um, and cuts the
+keep-out from that core, so in the database the corner is 733.32 um high and
+starts at y = 1,829.52 um. The keep-out in the finished database is the one to
+design against.
+
+The corner has no rows, and the rows around it stop 12 um short of it. A hard
+placement blockage keeps cells out, and obstructions on Metal1 to Metal5 keep
+signal wires out. The supply mesh crosses it on TopMetal1 and TopMetal2, with
+the vias between them, and the core ring runs past its north and east edges
+outside the core. No signal may cross the corner, and a block placed there can
+take its supply from the straps above it. Note that the seal-ring and fill step
+draws Activ and GatPoly fill and the kit's metal fill over the corner as over
+the rest of the die. In the GDS of run chip-route-6 that fill covered 45% to 49%
+of the corner on each of Metal1 to Metal5 (a KLayout sum over the corner's box),
+so it must be cleared before another block goes there.
+
+Power
+-----
+
+The core ring takes ``VDD`` and ``VSS`` from eight core supply pads, two of each
+on the north side and two of each on the south side, so the mesh is fed from
+both ends. ``IOVDD`` and ``IOVSS`` have four pads each, two on the north side
+and one beside the links on each of the east and west sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shapes
+   * - chip
+     - TopMetal1 and TopMetal2
+     - core ring, 12 um wide with 2 um between the rails, 4.5 um outside the
+       core, joined to the core supply pads
+   * - chip
+     - TopMetal1
+     - straps 2.2 um wide at a 25.2 um pitch over the core outside the
+       partitions, kept corner included
+   * - chip
+     - TopMetal2
+     - straps 8 um wide at a 75.6 um pitch over the whole core, partitions and
+       kept corner included
+   * - chip
+     - Metal1
+     - rails 0.44 um wide along the rows
+   * - chip
+     - Metal5
+     - straps 2.2 um wide at 20 um over the top's SRAMs (TopMetal1 over the
+       turned staging SRAM)
+   * - partition
+     - TopMetal1
+     - straps 2.2 um wide at a 75.6 um pitch, which are its supply pins
+   * - partition
+     - Metal5
+     - straps 2.2 um wide at 20 um over its SRAM
+   * - partition
+     - Metal1
+     - rails 0.44 um wide along the rows
+
+The static IR-drop budget is 3% per rail, shared as 2.0% for the chip's grid
+and 1.0% inside a partition, because the two drops add. The rings were widened
+to 12 um and the TopMetal2 straps to 8 um after the chip's grid dropped 3.08%
+at the partitions' pins with 5 um rings and 2.2 um straps (run chip-route-3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Result
+     - Run and tool
+   * - partition, static drop
+     - 1.0%
+     - 0.14%
+     - port-route-7, sign-off
+   * - chip grid, static drop
+     - 2.0%
+     - passes with each partition at 28.89 mW
+     - chip-route-6, sign-off
+   * - chip grid at the partitions' pins
+     - 2.0%
+     - 1.644% ``VDD``, 1.405% ``VSS``
+     - chip-route-6, ``scripts/check_ir.sh``
+   * - both levels added
+     - 3.0%
+     - 1.952% ``VDD``, 1.765% ``VSS``
+     - chip-route-6, ``scripts/check_ir.sh``
+   * - partition power on the workload, typical
+     - \-
+     - 28.89 mW
+     - port-route-7, sign-off
+
+Reusing the partition
+---------------------
+
+``spw_port`` is 948.48 x 691.74 um, and its core is fixed at 941.76 x 684.18 um
+so that its outline does not move with the cell count. Its views are written
+from the routed database of run port-route-7 by ``flow/spw_port/abstract.tcl``,
+one corner a session:
+
+* ``build/spw_port/views/spw_port.lef``, a ``CLASS BLOCK`` macro,
+* ``build/spw_port/views/spw_port_slow.lib``, ``spw_port_typ.lib`` and
+  ``spw_port_fast.lib``,
+* ``build/spw_port/results/6_final.gds``, its layout.
+
+Every signal pin is a Metal3 pin on the block's edge. In R0 the link pins and
+``rx_clk`` are on the west edge, facing the pads, and all other pins on the
+east edge. The chip places ``u_port3`` and ``u_port4`` mirrored about the y
+axis, which swaps the two edges. Each port other than clocks, resets and the
+link pins runs from a flop to a flop with no logic between pin and flop. The
+budget below is the input or output delay that the partition's constraints
+leave outside it, counted from the mean clock arrival at its registers, and
+the host must meet it. The functions of the pins are given in the interface
+document, section Partition ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Edge in R0
+     - Clock
+     - Budget outside
+   * - clocks
+     - ``clk_core``, ``clk_link``, ``clk_cfg``
+     - east
+     - \-
+     - driven like an ``sg13g2_buf_8``
+   * - receive clock
+     - ``rx_clk``
+     - west
+     - \-
+     - driven like an ``sg13g2_buf_8``
+   * - resets
+     - ``rst_core_n``, ``rst_switch_n``, ``rst_link_n``, ``rst_cfg_n``
+     - east
+     - their domain's
+     - 3.0 ns
+   * - test
+     - ``test_mode``, ``scan_en``
+     - east
+     - ``clk_core``
+     - 3.0 ns, static in sign-off
+   * - scan
+     - ``scan_in``, ``scan_out``
+     - east
+     - ``clk_core``, ``clk_scan`` in shift
+     - 5.012 ns, 10.0 ns in shift
+   * - link in
+     - ``spw_din``
+     - west
+     - ``rx_clk``, both edges
+     - 7.138 ns, against the clock at the pin
+   * - link out
+     - ``spw_dout``, ``spw_sout``
+     - west
+     - ``clk_link``
+     - 13.536 ns into 60 fF
+   * - switch
+     - outputs ``sw_rx_data[8:0]``, ``sw_rx_valid``, ``sw_tx_free[7:0]`` and
+       ``sw_tx_ready``, inputs ``sw_rx_ready``, ``sw_tx_data[8:0]`` and
+       ``sw_tx_valid``
+     - east
+     - ``clk_core``
+     - 5.012 ns
+   * - time-codes
+     - outputs ``tc_rx_valid`` and ``tc_rx_data[7:0]``, inputs
+       ``tc_tx_valid`` and ``tc_tx_data[7:0]``
+     - east
+     - ``clk_link``
+     - 10.024 ns
+   * - configuration
+     - inputs ``cfg_link_start``, ``cfg_autostart``, ``cfg_link_disable``,
+       ``cfg_tx_div[7:0]`` and ``cfg_scrub_enable``
+     - east
+     - ``clk_cfg``
+     - 20.048 ns
+   * - status
+     - outputs ``sts_link_state[2:0]``, ``sts_err_disconnect``,
+       ``sts_err_parity``, ``sts_err_escape``, ``sts_err_credit``,
+       ``sts_ecc_corrected`` and ``sts_ecc_uncorrected``
+     - east
+     - ``clk_cfg``
+     - 20.048 ns
+
+The partition keeps a third of each crossing period on its side of a pin and
+leaves two thirds to the host. For ``spw_dout`` and ``spw_sout`` it takes
+1.5 ns from its register clock to the pin, and the rest of the 9.0 ns goes to
+the wire and the output pad, which takes about 5.5 ns into 10 pF. ``spw_din``
+must reach the pin at least 1.0 ns ahead of the ``rx_clk`` edge formed from it.
+
+A host must provide what the chip top provides. It forms ``rx_clk`` as
+``Din xor Sin`` beside the link pads, with a mux to ``clk_scan`` under
+``test_mode``. It divides ``clk_link`` and ``clk_cfg`` from ``clk_core`` with
+aligned rising edges. It asserts each reset at once and releases it on the
+reset's clock, and under ``test_mode`` it drives all reset pins from the
+pad reset. Because the LEF carries no antenna values, the host puts a diode
+beside each partition input and at each gate that a partition output drives,
+as ``flow/spw_router/partition_antennas.tcl`` does.
+
+The clock pins' insertion, read from the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the Liberty views for a rising edge at the pin,
+is the delay that the host balances its trees against. The pin
+capacitance is that of the slow view.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Capacitance (pF)
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - ``clk_core``
+     - 0.124
+     - 1.046 to 1.201
+     - 0.694 to 0.796
+     - 0.503 to 0.573
+   * - ``clk_link``
+     - 0.007
+     - 1.356 to 1.401
+     - 0.866 to 0.907
+     - 0.598 to 0.637
+   * - ``clk_cfg``
+     - 0.006
+     - 1.385 to 1.397
+     - 0.872 to 0.882
+     - 0.599 to 0.608
+   * - ``rx_clk``
+     - 0.045
+     - 0.478 to 0.490
+     - 0.312 to 0.322
+     - 0.220 to 0.230
+   * - ``rx_clk``, falling edge to the falling-edge flops
+     - \-
+     - 0.551 to 0.555
+     - 0.365 to 0.367
+     - 0.256 to 0.257
+
+Signals inside the partition are routed on Metal2 to Metal4, with Metal1 for
+the cell pins and rails. Its grid adds Metal5 straps over its SRAM and the
+TopMetal1 straps. The LEF obstructs Metal1 to TopMetal1 over the whole outline,
+so only TopMetal2 may cross the partition. The supply pins are the TopMetal1
+straps, 12 for ``VDD`` and 13 for ``VSS``, each 2.2 um wide and running the
+full height of the core. The host's grid must cross them with TopMetal2 straps
+and join the two layers through a macro grid. In the chip this is
+``define_pdn_grid -macro -cells spw_port`` with
+``add_pdn_connect -layers {TopMetal1 TopMetal2}`` in
+``flow/spw_router/pdn.tcl``. The partition's 1.0% of drop is counted from its
+pins, so the host's grid must hold its 2.0% up to the pins.
+
+Modes and constraints
+---------------------
+
+Each level is timed in two modes, each from an SDC file of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - SDC
+     - Clocks
+     - Case analysis
+   * - chip
+     - func
+     - ``constraints/spw_router_func.sdc``
+     - ``clk_core``, ``clk_link`` and ``clk_cfg`` generated at the divider
+       muxes, ``rx_clk1`` to ``rx_clk4`` at the XOR gates
+     - ``test_mode`` 0, and ``scan_en`` 0 in sign-off
+   * - chip
+     - shift
+     - ``constraints/spw_router_shift.sdc``
+     - ``clk_scan`` at 40 ns
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_n`` 1
+   * - partition
+     - func
+     - ``constraints/spw_port_func.sdc``
+     - ``clk_core``, ``clk_link``, ``clk_cfg`` and ``rx_clk`` at their pins
+     - ``test_mode`` 0 and ``scan_en`` 0 in sign-off
+   * - partition
+     - shift
+     - ``constraints/spw_port_shift.sdc``
+     - ``clk_scan`` on all four clock pins
+     - ``test_mode`` 1, ``scan_en`` 1, ``rst_core_n``, ``rst_switch_n``,
+       ``rst_link_n`` and ``rst_cfg_n`` 1
+
+Sign-off times both modes of a level at every corner with
+``signoff run signoff/spw_router.toml --only timing --out`` and a folder of its
+own (``signoff/spw_port.toml`` for the partition). ``scripts/flat_timing.sh``
+times the chip flat over both levels' netlists and extractions, with
+``FLAT_MODES`` choosing the modes. To time a mode in an STA session of your
+own, set ``::clock_tree_built`` to 1 for propagated clocks and
+``::env(SIGNOFF_MODE)`` to the mode before ``read_sdc``.
+Without ``SIGNOFF_MODE`` the functional files leave the test inputs free, as the
+layout flow needs to repair the shift paths too. The chip's file then cuts setup
+from ``scan_en``, and the partition's bounds ``scan_en`` and ``test_mode`` by
+37.59 ns and keeps hold on the receive-clock crossings. The functional files of
+both levels and the partition's shift file source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival``, which counts a port's budget from the mean clock arrival at
+the registers, so they are read where the sign-off tool is installed.
+
+Open items
+----------
+
+The chip is not signed off. Its results here come from runs on the earlier,
+taller outline, chiefly run chip-route-6, and are to be measured again on the
+outline given above. These items are open, and those of sign-off and of
+the flat analysis are also listed in ``signoff/pending``.
+
+* Hold misses after routing by -0.131 ns at slow (16 endpoints, worst
+  ``u_port4/sw_rx_data[2]`` to ``u_switch.rx_char[38]``), -0.067 ns at typical
+  (9) and -0.111 ns at fast (14), on paths from the partitions' outputs into
+  the top and in the packet memory's scan path. No hold repair after routing
+  exists yet.
+* The staging SRAM's ``A_WEN`` with 0.803 ns of slew at slow (limit 0.595 ns),
+  and its ``A_DOUT[31]`` and ``A_DOUT[32]`` at 65.3 fF and 65.6 fF (limit
+  64 fF).
+* Flat skew at slow exceeds 0.7 ns, with 1.47, 1.26 and 1.45 ns within
+  ``clk_core``, ``clk_link`` and ``clk_cfg``, 1.60 ns and 0.83 ns from
+  ``clk_core`` to ``clk_link`` and ``clk_cfg`` at crossing endpoints, and
+  4.11 ns on ``clk_scan`` in shift. At fast all skews are within 0.68 ns.
+* Flat setup at slow of -0.095 ns on ``clk_core``, recovery -0.306 ns, and
+  -0.34 ns on the receive clocks, which comes from the port budget's reference
+  register taken over both levels. Flat hold is -0.156 ns at slow, -0.129 ns at
+  fast and -0.244 ns in shift.
+* The DRC finds 913 minimum-area markers on Metal2 (834), Metal3 (43) and Metal4
+  (36) inside the partitions, where the partition's own DRC of the same GDS has
+  none and the cause is not yet found. It also finds 634 markers of the kit's
+  recommended 7 um metal exit length at the bond pads, a global Metal2 density
+  of 34.0% against the 35% needed, and 39 windows of 800 um under 25% metal,
+  nearly all over the partitions. The latch-up and front-end rule sets had run
+  for 80 minutes without ending, so the chip has no sign-off record yet.
+* The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
+  pads, where the kit's bond pad carries its pin. This is listed as a fault of
+  the tool.
+* No clock gates are used, so the transmit-buffer store is clocked every cycle.
+* From an all-ones start some chip bench runs fail in simulation, because reset
+  nets computed from flops that start at 1 never fall in Verilator. The chip's
+  gate simulation in sign-off passes.
+* Six surviving mutants are argued equivalent, not proven.
+* Scan capture under ``test_mode`` is neither timed nor simulated.
