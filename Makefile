@@ -49,6 +49,11 @@ mutants:
 	$(SIGNOFF) run signoff/spw_port.toml --only coverage,mutants --out build/ci/spw_port.mutants
 	$(SIGNOFF) run signoff/spw_router.toml --only coverage,mutants --out build/ci/spw_router.mutants
 
+# formal equivalence of the surviving mutants
+.PHONY: prove-mutants
+prove-mutants:
+	scripts/prove_mutants.sh
+
 xcheck:
 	scripts/xcheck_reset.sh
 
@@ -65,7 +70,7 @@ flow-ci:
 	$(SIGNOFF) run signoff/spw_router.toml --early build/spw_router/results/1_2_yosys.v --out build/ci/spw_router.early
 
 # Make stops at the first failing step, so reaching the summary means all passed.
-CI_STEPS := bench-port bench-router mutants unit check-cases xcheck flow-ci
+CI_STEPS := bench-port bench-router mutants prove-mutants unit check-cases xcheck flow-ci
 
 ci:
 	@set -e; for step in $(CI_STEPS); do \

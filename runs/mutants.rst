@@ -3,8 +3,9 @@ Surviving mutants
 
 Runs: ``signoff run signoff/spw_port.toml --only mutants`` and the same for
 ``signoff/spw_router.toml``, before and after the bench change of commit
-a390d83. The sign-off tool plants each fault in a copy of the RTL and runs the
-benches of the configuration.
+a390d83, and again at 0d114eb with the same counts and survivors. The sign-off
+tool plants each fault in a copy of the RTL and runs the benches of the
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -26,42 +27,208 @@ checks that a start from quiet lines ends its first NULL at exactly the eighth
 edge, and the LinkDisabled step of ``spw_port_tb +test=link_control`` stops the
 link after an odd number of bits, which catches it.
 
-The other survivors were worked through by hand and no port-visible difference
-was found. These are arguments, not proofs: no equivalence tool was run on
-them.
+The new check in the chip bench was not seen to fail, because no chip mutant
+touches the line parity; it is the partner code that caught spw_port 92.
+
+The other six survivors were then taken to formal equivalence checks. Five are
+proved equivalent to the RTL and one, spw_router 102, is not equivalent and
+stays open.
 
 .. list-table::
    :header-rows: 1
 
    * - Survivor
      - Fault
-     - Why no bench sees it
+     - Outcome
+   * - spw_port 13
+     - the receive FIFO's ``rd_bin`` follows the synchronized write pointer in
+       every cycle
+     - proved, with the receive timing of the specification
    * - spw_port 90
      - ``null_sent`` not cleared on a disable
-     - The first character is chosen two clk_link edges after ``tx_enable``
-       rises, when nothing but a NULL can be sent either way.
-   * - spw_port 13
-     - the receive FIFO's ``rd_bin`` follows the write pointer
-     - It differs only when two tokens reach clk_link in one cycle, which needs
-       about 267 Mb/s against the 66.5 Mb/s maximum.
+     - proved
    * - spw_port 106
-     - the receiver's reset synchronizer stages cleared in test_mode
-     - In test_mode the output comes from the test reset, and test_mode is
-       static. Only the scan shift simulation, which found the original fault,
-       would see it.
+     - the receiver's reset synchronizer stages cleared from ``rst_in_n`` in
+       test_mode
+     - proved for static ``test_mode``, scan shift not covered
    * - spw_router 101
      - ``tbl_ack_q`` never reset
-     - It is a plain copy of ``tbl_ack``, reloaded low by every clk_cfg reset
-       of at least two edges before the bus logic leaves reset.
+     - proved
    * - spw_router 102
      - ``u_rmap_port0.u_sync_cfg.stage1`` stuck at 1
-     - The command FIFO's clk_cfg side leaves reset one clk_cfg cycle early.
-       ``rmap_target`` is released by its own synchronizer, so no character is
-       lost, and no reply latency is specified.
+     - open, commands can start one ``clk_cfg`` cycle earlier
    * - spw_router 110
      - the ``blocked_age == 4`` term of the output timeout removed
-     - Every period with ``blocked`` low while the output is held lasts at least
-       four clk_core cycles, so a stale expiry is always cleared first.
+     - proved, with a rule on ``sw_rx_valid`` read from the ports' RTL
 
-The new check in the chip bench was not seen to fail, because no chip mutant
-touches the line parity; it is the partner code that caught spw_port 92.
+The sign-off run still lists all six, since its own check did not show them
+equivalent, and the bars are met with them.
+
+Equivalence proofs
+------------------
+
+Each proved survivor is re-created as a patch of its RTL file in
+``formal/mutants``, next to a miter that gives the patched copy and the RTL the
+same inputs and asserts that every output is equal in every cycle. ``make
+prove-mutants`` runs ``scripts/prove_mutants.sh``, which applies each patch to a
+copy, renames its module and runs SymbiYosys on the miter. The script fails on
+a counterexample, on an undecided or timed-out proof, and when a tool, a file or
+a patch is missing.
+
+Every miter starts with all its resets asserted in the first cycle, as at
+power-up. Flops without a reset start from the same arbitrary values in both
+copies. Both engines give unbounded proofs. ``abc pdr`` (property directed
+reachability) finds an inductive invariant by itself, and ``smtbmc`` with Yices
+proves the assertions by 3-induction. Where the mutant is equal only in the
+surroundings the design gives it, those surroundings are either the RTL itself
+or an assumption, and the table lists the assumptions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Unit in the miter
+     - Engine
+     - Assumptions
+     - Seconds, three runs
+   * - spw_port 13
+     - ``spw_rx_fifo`` with the receiver's ``rst_sync``, free ``rx_clk`` and
+       ``clk_link``
+     - ``abc pdr``
+     - a ``clk_link`` rising edge between two ``rx_clk`` rising edges,
+       ``rx_enable`` low for at least three ``clk_link`` edges, functional mode
+     - 52 to 92
+   * - spw_port 90
+     - ``spw_tx`` behind ``spw_link_fsm`` and ``spw_credit``, other inputs free
+     - ``abc pdr``
+     - none, the 6.4 us and 12.8 us timer flags take any value
+     - 19 to 59
+   * - spw_port 106
+     - ``rst_sync``
+     - ``abc pdr``
+     - ``test_mode`` static
+     - 1 or less
+   * - spw_router 101
+     - ``rmap_target``, all inputs free
+     - ``smtbmc``, 3-induction
+     - ``test_mode`` static
+     - 13 to 24
+   * - spw_router 110
+     - output 0 with ``sw_timeout``, and for the first run five ``sw_input``
+       and ``sw_alloc``
+     - ``abc pdr``, two runs
+     - ``sw_rx_valid`` falls only after a take or for at least four cycles
+     - 3 to 5, then 14 to 23
+
+The whole script took between 1 min 56 s and 2 min 44 s on the shared machine.
+
+In spw_port 13 the mutant's ``rd_bin`` is the synchronized write pointer of the
+previous cycle. That equals the RTL's pointer as long as the synchronized write
+pointer moves at most one step per ``clk_link`` cycle and the read side has
+caught up before the receiver is enabled again. Bit edges can come 9.04 ns
+apart, so rising edges of ``rx_clk`` are at least 18.08 ns apart, against a
+``clk_link`` period of 15.036 ns. ErrorReset holds ``rx_enable`` low for 6.4 us,
+where the proof needs three edges. Both assumptions matter. Without the first, a
+bounded run finds a difference at step 20, with two tokens written in one
+``clk_link`` cycle. With ``rx_enable`` low for a single edge it finds one at
+step 16.
+
+In spw_port 90 one link state machine and one credit counter drive both
+transmitters, wired as in ``spw_port``. They read only flops of the RTL
+transmitter, which the miter holds equal to the mutant's, so a second copy would
+see the same values. The first character after ``tx_enable`` rises is chosen two
+``clk_link`` edges later. The credit queue is still empty at that edge, so a
+stale ``null_sent`` still sends a NULL.
+
+spw_port 106 is proved with ``test_mode`` static, as the interfaces document
+gives it under Partition ports. With ``test_mode`` high both copies pass
+``test_rst_n`` straight through, and with it low they are the same logic. This
+covers the function only.
+In scan shift the mutant's stages would again be cleared from a scan flop, which
+is the fault that ``scripts/scan_shift.sh`` found on the netlist before
+8ebd57a. That script runs on the placed partition and not on mutants, so only
+it would see this fault again.
+
+For spw_router 101 the miter also asserts that every flop of the two copies is
+equal, except ``tbl_ack_q`` while the target is in reset and in the cycle after
+it. The command state machine is then in its header state and the bus idle,
+which the miter asserts too, so ``bus_free`` and ``bus_ack`` are not read. With
+these assertions 3-induction closes. The staging SRAM is a model whose read data
+is a free input shared by both copies, and the miter asserts that both copies
+drive the same SRAM pins. ``reply_address_byte`` reads past the end of
+``reply_address`` while ``reply_count`` is 0 and ``reply_valid`` low. Those bits
+are set to 0 in both copies, and any fixed choice gives the same result, since
+both copies read them from equal flops. The proof needs no minimum length of a
+``clk_cfg`` reset.
+
+spw_router 110 takes two runs. The first shows that the RTL output, behind the
+five switch inputs and the allocator wired as in ``sw_switch``, keeps
+``blocked`` low for at least four ``clk_core`` cycles once it falls. The second
+assumes that, leaves every other input of output 0 free, and proves the mutant
+equal to the RTL with ``sw_timeout`` on a ``clk_cfg`` of a quarter of
+``clk_core`` with aligned rising edges. The timer then samples every gap, so
+``expired`` is clear for the first four cycles of each blocked period. The first
+run rests on a rule at the port side of the switch that was read from the RTL
+and not proved. A port drops ``sw_rx_valid`` only after a take (``spw_rxbuf``,
+``rmap_port0``), or in a buffer reset, which ``SOFT_RESET`` holds for eight
+``clk_cfg`` cycles. The miter lets it fall freely within three edges of a take
+and otherwise only for four cycles or more. Without the gap assumption the
+second run finds a difference at step 263, after the timer has expired once, and
+without the port rule the first run fails at frame 14.
+
+Survivor still open
+-------------------
+
+spw_router 102 is not equivalent, so there is no proof. With ``stage1`` stuck at
+1, the ``clk_cfg`` side of both FIFOs in ``rmap_port0`` leaves reset one
+``clk_cfg`` cycle early, while ``rmap_target`` leaves reset on its own
+synchronizer as before. A command character pushed in that cycle reaches the
+target one ``clk_cfg`` cycle earlier, and the command, its reply and
+``sw_tx_free`` of port 0 all move one cycle earlier. A bounded run of
+``rmap_port0`` against the mutant, with free inputs, found such a difference at
+step 23. It was run by hand and is not part of ``make prove-mutants``.
+
+In the chip the character must be pushed within about four ``clk_core`` cycles
+of the FIFO's ``clk_core`` side leaving reset. Reading the switch, we find that
+this can happen after a ``clk_cfg`` soft reset, when a command that was spilled
+through the reset ends just before the release and another command is already
+waiting for port 0. No character is lost and the order is kept. The
+specification gives no reply latency, so a bench check would have to fix a
+cycle count that the design is free to change, and none was written.
+
+Checking the proofs
+-------------------
+
+Each proof was run once with a patch that is not equivalent, as
+``scripts/prove_mutants.sh NAME=PATCH``. Every one was reported as not
+equivalent, and the script exited with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Patch
+     - Result
+   * - spw_port 13
+     - ``rd_bin`` no longer follows the write pointer while the receiver is
+       disabled
+     - FAIL, 28 s
+   * - spw_port 90
+     - the fault of survivor 92, ``line_parity`` kept across a disable
+     - FAIL, 5 s
+   * - spw_port 106
+     - ``test_mode`` stuck at 1 in ``stage_rst_n``
+     - FAIL, 1 s
+   * - spw_router 101
+     - ``tbl_ack_q`` stuck at 0
+     - FAIL, 3 s
+   * - spw_router 110
+     - ``blocked_age == 3'd3`` in place of ``3'd4``
+     - first run PASS, second FAIL, 23 s
+
+A missing patch, a patch of another file, and a ``PATH`` without ``sby`` each
+ended the script with exit 2.
+
+The proofs cover the RTL of each unit and not the netlists. The 106 proof leaves
+out scan shift and the 13 proof test mode, and the port rule of the 110 proof
+was read, not proved.
