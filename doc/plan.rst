@@ -72,6 +72,27 @@ within 0.7 ns. Every synchronous clock must arrive within 6.0 ns of the clock
 pad, partition trees included. Each partition builds its three synchronous
 trees to one stated insertion, and the top balances its own trees to it.
 
+Skew is measured flat, over both levels, by ``scripts/flat_timing.sh``. For
+each of ``clk_core``, ``clk_link`` and ``clk_cfg`` we take the late arrival of
+the clock at every register clock pin of the domain (the partitions' flops
+included), at one corner and with the derates of that corner's analysis, and
+report the spread between the earliest and the latest. An SRAM clock pin is
+planned 0.4 ns ahead of the flops, for the SRAM's hold times of up to 1.0 ns,
+so it counts with 0.4 ns added. Between ``clk_core`` and a divided clock, the
+skew is the capture arrival less the launch arrival on every register-to-
+register path between the two. Both must stay within 0.7 ns at the slow and
+the fast corner. In shift, ``clk_scan`` reaches every tree through its mux and
+the chains change branch only through lockup latches, so its spread is
+reported but not held to that figure.
+
+The estimates at the clock tree stage differ from the routed wires by up to
+0.9 ns from branch to branch (run chip-route-6), so the top's trees are
+balanced twice. After the tree is built, delay cells bring the top's register
+trees and the partition pins to the partitions' flops and the SRAM pins to
+0.4 ns ahead of them. On the routed and extracted database, the ECO stage
+pads every group of sinks on one driver to within 0.15 ns of the latest sink
+of the three clocks (``flow/spw_router/eco_clock.tcl``).
+
 ``rx_clk`` is asynchronous. Only three signals cross from it: the FIFO's Gray
 pointer, the activity flop (through ``sync_2ff`` into ``clk_core``) and the
 receiver's reset (asserted from ``clk_link``, released on ``rx_clk``). Each is
@@ -354,3 +375,51 @@ cycles. With all four links loaded both ways, each output also sends one FCT
 take 84 cycles, 10.5 a character. The workload figure ``link_cycles_per_char``
 counts FCTs, time-codes and end markers as used line time, so it is 10.0 when
 the line never idles with data waiting.
+
+Engineering changes
+-------------------
+
+Once a level is signed off, its design is frozen. The RTL, constraints, flow
+settings and scripts of that commit stay as they are, so that ``make`` still
+rebuilds the frozen database from them and any later result can be compared with
+it. A change after that point is made as an engineering change order (ECO) on
+the frozen database, not as a new run from the RTL, because a new run moves
+cells and wires everywhere and every check then starts from nothing.
+
+An ECO is a script that reads the frozen database and edits it in place, with
+the cells that it does not change locked while the new ones are legalized, and
+only the changed nets routed again. The chip's routed database already goes
+through such a stage in every build: ``flow/spw_router/eco_clock.tcl`` balances
+the clock trees on the extraction, and ``flow/spw_router/eco.tcl`` repairs hold,
+setup, slew and capacitance, each with an incremental reroute. An RTL or bench change is kept as a patch
+in ``eco/``, and ``make`` applies it to a copy of the sources, so the frozen
+files are never edited. No tool computes a functional patch, so the patched RTL
+is synthesized and the fan-in cones of the changed registers are copied from
+that netlist into the database. The new netlist is then the one that the
+equivalence check compares against. The layout has no spare cells, so such a
+change places new cells in the gaps between the old ones and cannot be made in
+metal alone.
+
+Each ECO has its own sign-off configuration, its own ``make`` targets and its
+own build folder, so the frozen build stays whole beside it. The configuration
+includes the same limits file as the frozen design, and adds a ``[frozen]``
+table whose ``start`` is the frozen database. The ``frozen`` check compares the
+final layout with that start, fails on anything named in ``keep`` that has
+changed, and reports the cells added, removed, resized and moved and the nets
+rerouted. Anything that a kept item must excuse, such as a cell that a
+functional patch removes, is listed under ``except`` with a reason.
+
+=============================== ==================================================
+Change                          Kept in ``[frozen]``
+=============================== ==================================================
+hold, slew or capacitance       ``logic``, ``placement``, ``pins``, ``pin_order``,
+repair by ``eco.tcl``           ``outline``
+functional patch from ``eco/``  ``placement``, ``pins``, ``pin_order``,
+                                ``outline``
+=============================== ==================================================
+
+Here ``logic`` allows only sizes, buffers, inverter pairs, cloned gates and
+swaps of like pins, so a repair that inserts buffers or resizes cells passes it,
+and ``placement`` fails if any cell of the start has moved or gone. A functional
+patch changes the netlist by design, so its correctness rests on the equivalence
+check against the patched RTL and on the benches run on the patched copy.

@@ -24,7 +24,7 @@ CHIP_ORFS = $(MAKE) --no-print-directory -C $(CHIP_BUILD) -f $(FLOW_HOME)/Makefi
   OBJECTS_DIR=$(CHIP_BUILD)/objects \
   PARTITION_VIEWS=$(CHIP_VIEWS)
 
-.PHONY: chip chip-abstract chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-final chip-gds chip-check chip-early chip-image chip-clean
+.PHONY: chip chip-abstract chip-synth chip-floorplan chip-place chip-cts chip-grt chip-route chip-clock chip-eco chip-final chip-gds chip-check chip-early chip-image chip-clean
 chip: chip-gds chip-check
 
 chip-abstract: $(CHIP_VIEWS)/spw_port.lef
@@ -33,7 +33,9 @@ chip-floorplan: $(CHIP_RESULTS)/2_floorplan.odb
 chip-place: $(CHIP_RESULTS)/3_place.odb
 chip-cts: $(CHIP_RESULTS)/4_cts.odb
 chip-grt: $(CHIP_RESULTS)/5_1_grt.odb
-chip-route: $(CHIP_RESULTS)/5_route.odb
+chip-route: $(CHIP_RESULTS)/5_3_fillcell.odb
+chip-clock: $(CHIP_RESULTS)/5_4_clock.odb
+chip-eco: $(CHIP_RESULTS)/5_route.odb
 chip-final: $(CHIP_RESULTS)/6_final.odb
 chip-gds: $(CHIP_RESULTS)/6_chip.gds
 
@@ -56,7 +58,11 @@ CHIP_cts_INPUTS := $(CHIP_STAMPS)/place.hash $(CHIP_SETTINGS) $(CHIP_DIR)/post_c
   $(CHIP_ROOT)/constraints/spw_router_func.sdc
 CHIP_grt_INPUTS := $(CHIP_STAMPS)/cts.hash $(CHIP_SETTINGS) $(CHIP_DIR)/pre_global_route.tcl $(CHIP_DIR)/partition_antennas.tcl
 CHIP_route_INPUTS := $(CHIP_STAMPS)/grt.hash $(CHIP_SETTINGS)
-CHIP_final_INPUTS := $(CHIP_STAMPS)/route.hash $(CHIP_SETTINGS) $(wildcard $(CHIP_ROOT)/build/spw_port/results/6_final.gds)
+CHIP_clock_INPUTS := $(CHIP_STAMPS)/route.hash $(CHIP_SETTINGS) \
+  $(addprefix $(CHIP_DIR)/,eco_clock.tcl clock_lib.tcl eco_route.tcl) $(CHIP_ROOT)/constraints/spw_router_func.sdc
+CHIP_eco_INPUTS := $(CHIP_STAMPS)/clock.hash $(CHIP_SETTINGS) $(addprefix $(CHIP_DIR)/,eco.tcl eco_route.tcl) \
+  $(CHIP_ROOT)/constraints/spw_router_func.sdc $(CHIP_ROOT)/constraints/spw_router_shift.sdc
+CHIP_final_INPUTS := $(CHIP_STAMPS)/eco.hash $(CHIP_SETTINGS) $(wildcard $(CHIP_ROOT)/build/spw_port/results/6_final.gds)
 CHIP_gds_INPUTS := $(CHIP_STAMPS)/final.hash $(CHIP_DIR)/seal_fill.py
 
 # Hash stamps
@@ -71,7 +77,9 @@ $(CHIP_STAMPS)/place.hash: $(CHIP_STAMPS)/floorplan.hash
 $(CHIP_STAMPS)/cts.hash: $(CHIP_STAMPS)/place.hash
 $(CHIP_STAMPS)/grt.hash: $(CHIP_STAMPS)/cts.hash
 $(CHIP_STAMPS)/route.hash: $(CHIP_STAMPS)/grt.hash
-$(CHIP_STAMPS)/final.hash: $(CHIP_STAMPS)/route.hash
+$(CHIP_STAMPS)/clock.hash: $(CHIP_STAMPS)/route.hash
+$(CHIP_STAMPS)/eco.hash: $(CHIP_STAMPS)/clock.hash
+$(CHIP_STAMPS)/final.hash: $(CHIP_STAMPS)/eco.hash
 $(CHIP_STAMPS)/gds.hash: $(CHIP_STAMPS)/final.hash
 
 .PHONY: FORCE
@@ -118,8 +126,16 @@ $(CHIP_RESULTS)/4_cts.odb: $(CHIP_STAMPS)/cts.hash $(CHIP_RESULTS)/3_place.odb
 $(CHIP_RESULTS)/5_1_grt.odb: $(CHIP_STAMPS)/grt.hash $(CHIP_RESULTS)/4_cts.odb
 	$(CHIP_ORFS) do-5_1_grt
 
-$(CHIP_RESULTS)/5_route.odb: $(CHIP_STAMPS)/route.hash $(CHIP_RESULTS)/5_1_grt.odb
-	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(CHIP_RESULTS)/5_3_fillcell.odb: $(CHIP_STAMPS)/route.hash $(CHIP_RESULTS)/5_1_grt.odb
+	$(CHIP_ORFS) do-5_2_route do-5_3_fillcell
+
+# ECO stage on the routed database: clock balancing on the extraction, then
+# hold, setup and electrical repair, each with its own incremental reroute
+$(CHIP_RESULTS)/5_4_clock.odb: $(CHIP_STAMPS)/clock.hash $(CHIP_RESULTS)/5_3_fillcell.odb
+	$(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_DIR)/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_clock
+
+$(CHIP_RESULTS)/5_route.odb: $(CHIP_STAMPS)/eco.hash $(CHIP_RESULTS)/5_4_clock.odb
+	$(CHIP_ORFS) run RUN_SCRIPT=$(CHIP_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(CHIP_RESULTS)/6_final.odb: $(CHIP_STAMPS)/final.hash $(CHIP_RESULTS)/5_route.odb
 	$(CHIP_ORFS) do-finish do-gds

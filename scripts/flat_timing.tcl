@@ -535,7 +535,20 @@ proc pad_arrival {clock} {
 
 # Insertion delay and skew within each domain
 # Both figures use the late arrival at every pin, so the derates, which the
-# checks above already carry, do not widen the skew.
+# checks above already carry, do not widen the skew. An SRAM clock pin is
+# planned 0.4 ns ahead of the flops for the SRAM's hold times, so it counts
+# with that offset added. In shift, clk_scan reaches the three functional
+# trees and the receive-clock trees through their muxes, and the chains
+# cross between those branches only through lockup latches, so its spread
+# is reported and not held to the functional domains' 0.7 ns.
+set sram_offset 0.4
+proc effective_arrival {pin sides} {
+  set time [dict get $sides max]
+  if {[string match */?_CLK $pin] && [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+    set time [expr {$time + $::sram_offset}]
+  }
+  return $time
+}
 set synchronous [expr {$mode eq "func" ? {clk_core clk_link clk_cfg} : {clk_scan}}]
 foreach clock $synchronous {
   if {![dict exists $arrival $clock]} {
@@ -556,10 +569,15 @@ foreach clock $synchronous {
   } else {
     set insertion [expr {[lindex $late [lindex $order end]] - $pad}]
   }
-  set spread [expr {[lindex $late [lindex $order end]] - [lindex $late [lindex $order 0]]}]
+  set effective [lmap {pin sides} $pins {effective_arrival $pin $sides}]
+  set spread [expr {[tcl::mathfunc::max {*}$effective] - [tcl::mathfunc::min {*}$effective]}]
   puts "NOTE $clock: [dict size $pins] register clock pins, latest $latest, earliest $earliest"
   figure insertion/$clock $insertion 6.0 [expr {$insertion ne "" && $insertion <= 6.0}]
-  figure skew/$clock $spread 0.7 [expr {$spread <= 0.7}]
+  if {$clock eq "clk_scan"} {
+    puts "INFO skew/$clock/$run [format %.3f $spread] (reported, not judged)"
+  } else {
+    figure skew/$clock $spread 0.7 [expr {$spread <= 0.7}]
+  }
 
   # Registers on paths within the domain, and the worst launch-capture pair
   # among the worst paths of each endpoint. Both are printed for reference

@@ -22,6 +22,26 @@ def layer(number, datatype):
     return layout.layer(number, datatype)
 
 
+def micron(value):
+    return int(round(value / dbu))
+
+
+# Net names
+# The flow streams the wires with their net names as properties and the
+# vias without. The sign-off merges the partitions' metal only among shapes
+# of equal properties, so a wire and its via pads stayed apart and broke
+# M2.d, M3.d and M4.d 913 times (run chip-route-6). No mask needs the
+# names, so they are dropped.
+named = 0
+for cell in layout.each_cell():
+    for index in layout.layer_indexes():
+        shapes = [shape for shape in cell.shapes(index).each() if shape.prop_id]
+        for shape in shapes:
+            shape.prop_id = 0
+        named += len(shapes)
+print(f"seal_fill: net names dropped from {named} shapes")
+
+
 def_text = open(def_file).read()
 def_units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
 die_corners = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
@@ -42,10 +62,10 @@ instance.flatten()
 print(f"seal_fill: seal ring of {width:.2f} x {height:.2f} um")
 
 # Keep-outs
-# The partitions' own GDS is in the layout, and the kit's metal fill keeps
-# its spacing to their shapes like to any other, so metal is filled over
-# them too. Their active area is kept free below: the Activ and GatPoly
-# fill stays off every cell outline, the partitions' included.
+# The partitions' own GDS is in the layout, and the metal fill keeps its
+# spacing to their shapes like to any other, so metal is filled over them
+# too. Their active area is kept free below: the Activ and GatPoly fill
+# stays off every cell outline, the partitions' included.
 # An empty cell has no extent of its own, so the partitions' boxes are
 # taken from the DEF and the LEF.
 size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", open(lef_file).read())
@@ -94,11 +114,6 @@ activ_cell.shapes(activ_fill).insert(pya.DBox(0, 0, activ_size, activ_size))
 poly_cell = layout.create_cell("gatpoly_fill_tile")
 poly_cell.shapes(poly_fill).insert(pya.DBox(0, 0, 4.9, poly_height))
 
-
-def micron(value):
-    return int(round(value / dbu))
-
-
 top.fill_region(free, activ_cell.cell_index(), pya.Box(0, 0, micron(activ_size + 1.0), micron(activ_size + 1.0)),
                 pya.Vector(micron(activ_size + 1.0), 0), pya.Vector(0, micron(period_y)), pya.Point(0, 0),
                 None, pya.Vector(0, 0), None)
@@ -121,12 +136,55 @@ print(f"seal_fill: {activ_placed.count()} Activ squares")
 print("seal_fill: Activ and GatPoly fill placed")
 
 # Metal fill
-# The kit's own scripts fill Metal1 to Metal5 and both top metals inside
-# the seal ring.
+# The kit's script places its squares on a fixed grid, and few of them fit
+# between the partitions' wires (Metal2 came to 34.0% over the chip and to
+# 16.8% in a window over the partitions in run chip-route-6). Here squares
+# go wherever they fit at a 5 um pitch, and what is left, 0.6 um clear of
+# them, is cut into cells of the same pitch and kept where 1 um of width
+# remains. Metal4 and Metal5 carry little wiring and take 3 um squares and
+# cells, which keeps them well under the 60% maximum. The 0.43 um keep-out
+# and the 0.45 um between cells cover rules MFil.b and MFil.c (0.42 um).
+seal_inside = edge_seal.holes()
+trans = pya.Region(top.begin_shapes_rec(layer(26, 0)))
+no_metal_fill = pya.Region(top.begin_shapes_rec(layer(160, 0))) + trans.sized(micron(1.0))
+pitch = micron(5.0)
+
+for name, number, square_size, cell_size in (("Metal1", 8, 3.5, 4.55), ("Metal2", 10, 3.5, 4.55), ("Metal3", 30, 3.5, 4.55),
+                                             ("Metal4", 50, 3.0, 3.0), ("Metal5", 67, 3.0, 3.0)):
+    fill_layer = layer(number, 22)
+    blocked = pya.Region(top.begin_shapes_rec(layer(number, 0))) + pya.Region(top.begin_shapes_rec(fill_layer))
+    free = seal_inside - blocked.sized(micron(0.43)) - no_metal_fill
+    for purpose in (23, 24):
+        free -= pya.Region(top.begin_shapes_rec(layer(number, purpose)))
+
+    square = layout.create_cell(f"{name}_fill_square")
+    square.shapes(fill_layer).insert(pya.Box(0, 0, micron(square_size), micron(square_size)))
+    rest = pya.Region()
+    top.fill_region(free, square.cell_index(), pya.Box(0, 0, micron(square_size), micron(square_size)),
+                    pya.Vector(pitch, 0), pya.Vector(0, pitch), die.p1,
+                    rest, pya.Vector(micron(0.6), micron(0.6)), None)
+
+    cells = pya.Region()
+    for y in range(die.bottom, die.top, pitch):
+        for x in range(die.left, die.right, pitch):
+            cells.insert(pya.Box(x, y, x + micron(cell_size), y + micron(cell_size)))
+    # Growing a piece back can reach past slanted metal, so it is clipped to
+    # the free area again.
+    free_cells = rest & cells
+    pieces = (free_cells.sized(-micron(0.5)).sized(micron(0.5)) & free_cells).merged()
+    # Where two parts of a piece meet only at a corner, a neck or a notch under
+    # the rules' 1 um and 0.42 um is left, and pieces beside slanted metal,
+    # as at the seal ring's corners, have slanted edges too. Such pieces are
+    # dropped, about 1% of the fill in run chip-route-6.
+    faults = pieces.width_check(micron(1.0)).edges() + pieces.space_check(micron(0.42)).edges()
+    pieces = pieces.not_interacting(faults) - pieces.non_rectilinear()
+    top.shapes(fill_layer).insert(pieces)
+    print(f"seal_fill: {name} fill with {pieces.count()} pieces between the wires")
+
+# The kit's own script fills both top metals.
 macros = pathlib.Path(os.environ["KLAYOUT_PATH"]) / "tech" / "macros"
-for area in ("Metal", "TopMetal"):
-    print(f"seal_fill: {area} fill")
-    pya.Macro(str(macros / f"sg13g2_filler_{area}.lym")).run()
+print("seal_fill: TopMetal fill")
+pya.Macro(str(macros / "sg13g2_filler_TopMetal.lym")).run()
 
 layout.write(output)
 print(f"seal_fill: written {output}")

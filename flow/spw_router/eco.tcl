@@ -1,0 +1,445 @@
+# ECO on the routed chip: hold, then the setup and electrical misses of routing
+
+set_thread_count 4
+set eco_script [file normalize [info script]]
+set corners {slow typ fast}
+set modes {func shift}
+set hold_margin 0.05
+set setup_margin 0.05
+
+proc read_mode_sdc {mode} {
+  set ::clock_tree_built 1
+  read_sdc [expr {$mode eq "func" ? $::env(CHIP_SDC) : $::env(SHIFT_SDC_FILE)}]
+}
+
+# Slew and capacitance misses, without the pad pins that face the board
+proc electrical_misses {} {
+  tee -quiet -variable text {report_check_types -max_slew -max_capacitance -violators -digits 4}
+  set misses {}
+  set check ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> check]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \(VIOLATED\)} $line -> name limit value slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]]} {
+      continue
+    }
+    lappend misses [list $check $name $value $limit $slack]
+  }
+  return $misses
+}
+
+# Sessions of their own
+# Extraction reorders the wires of the database it works on, and the
+# detailed router then stops on non-orthogonal wires (DRT-1010), so it runs
+# apart from the ECO. So does timing: with several corners loaded, a divided
+# clock takes the slow corner's latency up to its divider at the other
+# corners as well. On the layout of run chip-route-6, 114 endpoints missed
+# hold at the fast corner of a three-corner session, by up to 0.64 ns on
+# paths of clk_link and clk_cfg, where a session of that corner alone found
+# 14. Each corner and mode is therefore timed in a session of its own. This
+# script starts those sessions on itself, with ECO_EXTRACT or ECO_TIMING set.
+proc eco_session {variable value log} {
+  set ::env($variable) $value
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 $::eco_script >& $::env(LOG_DIR)/$log
+  unset ::env($variable)
+}
+
+# Extraction
+# The earlier stages' setRC.tcl left 2 ohm a cut in the database, where the
+# kit's LEF has 20 (4 and 2.2 on the top vias). The rules are nominal, so
+# the slow corner gets 12% more capacitance and the fast one 12% less, as in
+# sign-off.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) database label
+  read_db $database
+  foreach {layer ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/eco_${label}_typ.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(OBJECTS_DIR)/eco_${label}_$corner.spef
+  }
+  exit
+}
+
+# Timing of one corner and mode
+if {[info exists ::env(ECO_TIMING)]} {
+  lassign $::env(ECO_TIMING) corner mode database parasitics result
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $database
+  read_spef $parasitics
+  read_mode_sdc $mode
+
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set late {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend late [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  set slew 1e30
+  set capacitance 1e30
+  set misses [electrical_misses]
+  foreach miss $misses {
+    lassign $miss check name value limit slack
+    set $check [expr {min([set $check], $slack)}]
+  }
+  set file [open $result w]
+  puts $file [list setup [sta::time_sta_ui [sta::worst_slack_cmd max]] hold [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+    slew $slew capacitance $capacitance short $short late $late misses $misses]
+  close $file
+  exit
+}
+
+proc corner_timing {label database} {
+  eco_session ECO_EXTRACT [list $database $label] 5_4_eco_${label}_extraction.log
+  set results {}
+  foreach corner $::corners {
+    foreach mode $::modes {
+      set result $::env(OBJECTS_DIR)/eco_${label}_${corner}_$mode.tcl
+      eco_session ECO_TIMING [list $corner $mode $database $::env(OBJECTS_DIR)/eco_${label}_$corner.spef $result] \
+        5_4_eco_${label}_${corner}_$mode.log
+      set file [open $result]
+      dict set results $corner $mode [read $file]
+      close $file
+    }
+  }
+  return $results
+}
+
+set step_start [clock milliseconds]
+set step_times {}
+proc step_done {name} {
+  lappend ::step_times $name [expr {([clock milliseconds] - $::step_start) / 1000.0}]
+  set ::step_start [clock milliseconds]
+}
+
+# The clock step (eco_clock.tcl) comes first and writes 5_4_clock.odb.
+set eco_input $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_clock.odb"}]
+set before [corner_timing before $eco_input]
+step_done timing_before
+
+# Libraries and database
+define_corners {*}$corners
+foreach corner $corners {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $eco_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Parasitics
+# Until the reroute, the repairs time the nets they change without wires
+# (EST-0027), which errs on the safe side for hold. Placement estimates were
+# tried instead. They put 50% more capacitance on a partition output than
+# extraction did, and four endpoints that read as repaired missed hold by up
+# to 0.095 ns once routed. The layer values still serve the resizer's limits
+# on wire length.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach corner $corners {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
+}
+read_mode_sdc func
+write_sdc $::env(OBJECTS_DIR)/eco_5_route.sdc
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+step_done load
+
+# Slew and capacitance
+# repair_design leaves the SRAM pins alone. A buffer goes in front of each
+# input, and behind each output, that is over its limit.
+set electrical_cells 0
+foreach miss [electrical_misses] {
+  lassign $miss check name value limit slack
+  set pin [get_pins $name]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  incr electrical_cells
+  if {[get_property $pin direction] eq "input"} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
+      -buffer_name eco_drive_$electrical_cells -net_name eco_drive_net_$electrical_cells
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
+      -buffer_name eco_drive_$electrical_cells -net_name eco_drive_net_$electrical_cells
+  }
+  puts "eco: $check at $name ($value against $limit) buffered"
+}
+step_done electrical
+
+# Setup
+# For the same reason the resizer's setup moves cannot be judged before the
+# reroute. A pin swap on the path to u_pktmem.read_word[5] read 0.085 ns
+# better here and came out 0.059 ns worse once routed. Each endpoint under
+# the setup margin gets a buffer behind the slowest stage of its worst path
+# instead, if that stage takes over 0.5 ns (an a221oi_1 there drove 107 fF
+# in 1.52 ns at the slow corner). The margin covers rerouted neighbours,
+# which cost that path 0.022 ns.
+set late {}
+dict for {corner by_mode} $before {
+  dict for {mode result} $by_mode {
+    foreach {endpoint slack} [dict get $result late] {
+      if {![dict exists $late $endpoint] || $slack < [dict get $late $endpoint]} {
+        dict set late $endpoint $slack
+      }
+    }
+  }
+}
+set setup_cells 0
+dict for {endpoint slack} $late {
+  set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+  set slowest ""
+  set longest 0.5
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && [get_property $pin direction] eq "output"
+        && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]
+        && $arrival - $previous > $longest} {
+      set slowest $pin
+      set longest [expr {$arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  if {$slowest eq ""} {
+    puts "eco: $endpoint at [format %.3f $slack] ns of setup, with no stage over 0.5 ns"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $slowest] getBBox]
+  incr setup_cells
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $slowest] \
+    -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+    -buffer_name eco_setup_$setup_cells -net_name eco_setup_net_$setup_cells
+  puts "eco: $endpoint at [format %.3f $slack] ns of setup, [get_full_name $slowest] ([format %.2f $longest] ns) buffered"
+}
+step_done setup
+
+# Hold
+# The divided clocks' paths are left out here, since this session times
+# them wrong. The other paths read exactly as in the sessions of one corner:
+# on the layout of run chip-route-6 the same 16, 9 and 14 endpoints missed
+# at slow, typical and fast, and the same 30, 34 and 61 had less than the
+# margin in functional mode.
+set endpoints {}
+dict for {corner by_mode} $before {
+  dict for {mode result} $by_mode {
+    foreach {endpoint slack} [dict get $result short] {
+      if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+        dict set endpoints $endpoint $slack
+      }
+    }
+  }
+}
+set divided [get_clocks -filter is_generated==1]
+set_false_path -hold -from $divided
+set_false_path -hold -to $divided
+set seen {}
+dict for {endpoint slack} $endpoints {
+  dict set seen $endpoint [get_property [get_pins $endpoint] slack_min]
+}
+
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+step_done hold
+
+# Endpoints still short
+# repair_timing can leave a few endpoints (RSZ-0064), and it does not see
+# the divided clocks' paths or the shift mode. Each such endpoint gets delay
+# cells in front of its pin. At the fast corner a dlygate4sd1_1 gives about
+# 0.12 ns and a dlygate4sd3_1 0.28 ns, and at the slow corner up to 0.32
+# and 0.71 ns, which its setup slack must cover.
+set short {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+  dict set short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+dict for {endpoint slack} $endpoints {
+  if {[dict get $seen $endpoint] >= $hold_margin} {
+    dict set short $endpoint $slack
+  }
+}
+set hold_cells 0
+dict for {endpoint slack} $short {
+  set missing [expr {$hold_margin - $slack}]
+  if {$missing <= 0.1} {
+    set cells sg13g2_dlygate4sd1_1
+    set setup_cost 0.32
+  } else {
+    set cells [lrepeat [expr {int(ceil($missing / 0.28))}] sg13g2_dlygate4sd3_1]
+    set setup_cost [expr {0.71 * [llength $cells]}]
+  }
+  set pin [get_pins $endpoint]
+  if {[get_property $pin slack_max] < $setup_cost + $setup_margin} {
+    puts "eco: $endpoint short by [format %.3f $missing] ns, but its setup slack cannot take delay cells"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  foreach cell $cells {
+    incr hold_cells
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name eco_hold_$hold_cells -net_name eco_hold_net_$hold_cells
+  }
+  puts "eco: $endpoint short by [format %.3f $missing] ns, [llength $cells] x [lindex $cells 0]"
+}
+step_done hold_leftovers
+
+# Legalisation
+# Unchanged cells are locked, so that only new and resized cells move.
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set kinds {}
+foreach inst $changed {
+  dict incr kinds [[$inst getMaster] getName]
+}
+puts "eco: [llength $changed] new or resized cells: $kinds"
+step_done legalisation
+
+# Reroute
+set rerouted {}
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted $net] < 0} {
+      lappend rerouted $net
+    }
+  }
+}
+foreach net $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+step_done global_route
+
+# Detailed route
+# It can stop with DRT-1231 on a pin of a net that was not touched. Such a
+# net loses its wires as well, and the router starts again.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
+set route_log $::env(LOG_DIR)/5_4_eco_detailed_route.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_arguments]} message]} {
+    break
+  }
+  set file [open $route_log]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $file]]
+  close $file
+  if {$attempt > 3 || ![llength $pins]} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: DRT-1231 at $pin, its net is routed again"
+  }
+}
+
+# Antennas
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr antenna_rounds
+}
+set violations [drt::detailed_route_num_drvs]
+step_done detailed_route
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+set candidate $::env(OBJECTS_DIR)/eco_5_route.odb
+write_db $candidate
+step_done fill
+
+set after [corner_timing after $candidate]
+step_done timing_after
+
+# Report
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] && [lsearch -exact $::env(FILL_CELLS) [[$inst getMaster] getName]] < 0} {
+    incr added
+  }
+}
+puts "eco: $added cells added ($electrical_cells buffers for slew and capacitance, $setup_cells for setup, $hold_cells delay cells after repair_timing)"
+puts "eco: detailed route ended with $violations violations"
+puts [format "%-6s %-6s %17s %17s %17s %17s" corner mode "setup (ns)" "hold (ns)" "slew (ns)" "cap (pF)"]
+set misses {}
+foreach corner $corners {
+  foreach mode $modes {
+    set line [format "%-6s %-6s" $corner $mode]
+    foreach figure {setup hold slew capacitance} {
+      set was [dict get $before $corner $mode $figure]
+      set now [dict get $after $corner $mode $figure]
+      append line [format " %8s -> %6s" [expr {$was > 1e20 ? "met" : [format %.3f $was]}] [expr {$now > 1e20 ? "met" : [format %.3f $now]}]]
+      if {$now < 0} {
+        lappend misses "$figure $corner $mode [format %.3f $now]"
+      }
+    }
+    puts $line
+  }
+}
+puts "eco: step times (s) $step_times"
+
+# Timing left short is written down for sign-off to judge; the layout is
+# kept. A routing violation or an open net stops the stage.
+set file [open $::env(REPORTS_DIR)/5_4_eco_misses.txt w]
+puts $file [join $misses \n]
+close $file
+if {[llength $misses]} {
+  puts "eco: still short after the ECO: [join $misses {, }]"
+}
+set failures {}
+if {$violations > 0} {
+  lappend failures "$violations routing violations"
+}
+if {![design_is_routed]} {
+  lappend failures "unrouted nets"
+}
+if {[llength $failures]} {
+  file rename -force $candidate $::env(RESULTS_DIR)/5_4_eco-failed.odb
+  error "eco: [join $failures {, }]"
+}
+file rename -force $candidate $::env(RESULTS_DIR)/5_route.odb
+file rename -force $::env(OBJECTS_DIR)/eco_5_route.sdc $::env(RESULTS_DIR)/5_route.sdc
