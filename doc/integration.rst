@@ -94,9 +94,9 @@ strip between its partition and its pads.
 The constraints take ``clk_core`` with a 50% duty cycle and a board driver like
 an ``sg13g2_buf_4``. A synchronous clock must reach its registers within
 6.0 ns of the clock pad, partition trees included. Measured flat over both
-levels at the slow corner (run chip-route-6, ``scripts/flat_timing.sh``), the
-insertion is 4.55 ns for ``clk_core``, 4.69 ns for ``clk_link``, 4.60 ns for
-``clk_cfg`` and 4.95 ns for ``clk_scan`` in shift.
+levels at the slow corner (run chip-route-7, ``scripts/flat_timing.sh``), the
+insertion is 4.64 ns for ``clk_core``, 4.00 ns for ``clk_link``, 3.96 ns for
+``clk_cfg`` and 4.97 ns for ``clk_scan`` in shift.
 
 Reset
 -----
@@ -176,7 +176,7 @@ where a bit takes one ``clk_link`` period (15.036 ns).
    * - Pins
      - Requirement
      - Constraint
-     - Result (run chip-route-6)
+     - Result (run chip-route-7)
    * - ``spw_dout``, ``spw_sout``
      - at the pad within 9.0 ns of the launching ``clk_link`` edge at the clock
        pad, into 10 pF, which leaves 6.036 ns of the bit to the board
@@ -185,15 +185,16 @@ where a bit takes one ``clk_link`` period (15.036 ns).
    * - ``spw_dout`` against ``spw_sout``
      - skew under 1.0 ns
      - measured by ``scripts/flat_timing.sh``
-     - 0.096 ns on like edges and 0.513 ns for a rise against a fall at slow,
-       0.030 ns on like edges at fast
+     - 0.195 ns on like edges and 0.607 ns for a rise against a fall at slow,
+       0.060 ns on like edges at fast
    * - ``spw_din``, ``spw_sin``
      - each edge within 6 ns of its place in the bit, 2.0 ns of D-S skew
        included
      - input delay of 0 to 6.0 ns on both edges of the link's receive clock,
        from its mean arrival at the registers
-     - met in sign-off at every corner, -0.34 ns at slow in the flat analysis
-       (see Open items)
+     - flat: setup +0.34 ns and hold +0.43 ns at slow; the chip's
+       hierarchical sign-off reads hold short at the partition's ``spw_din``
+       pins (see Open items)
    * - ``rst_n``
      - asynchronous
      - 7.518 ns to the synchronizers, no hold check
@@ -357,12 +358,12 @@ at the partitions' pins with 5 um rings and 2.2 um straps (run chip-route-3).
      - chip-route-6, sign-off
    * - chip grid at the partitions' pins
      - 2.0%
-     - 1.644% ``VDD``, 1.405% ``VSS``
-     - chip-route-6, ``scripts/check_ir.sh``
+     - 1.636% ``VDD``, 1.341% ``VSS``
+     - chip-route-7, ``scripts/check_ir.sh``
    * - both levels added
      - 3.0%
-     - 1.952% ``VDD``, 1.765% ``VSS``
-     - chip-route-6, ``scripts/check_ir.sh``
+     - 1.943% ``VDD``, 1.702% ``VSS``
+     - chip-route-7, ``scripts/check_ir.sh``
    * - partition power on the workload, typical
      - \-
      - 28.89 mW
@@ -581,40 +582,35 @@ the registers, so they are read where the sign-off tool is installed.
 Open items
 ----------
 
-The chip is not signed off. Its results here come from runs on the earlier,
-taller outline, chiefly run chip-route-6, and are to be measured again on the
-outline given above. These items are open, and those of sign-off and of
-the flat analysis are also listed in ``signoff/pending``.
+The chip is not signed off; its results here come from run chip-route-7 on
+the outline given above, recorded in the run records. These items are open,
+and those of sign-off and of the flat analysis are also listed in
+``signoff/pending``.
 
-* Hold misses after routing by -0.131 ns at slow (16 endpoints, worst
-  ``u_port4/sw_rx_data[2]`` to ``u_switch.rx_char[38]``), -0.067 ns at typical
-  (9) and -0.111 ns at fast (14), on paths from the partitions' outputs into
-  the top and in the packet memory's scan path. No hold repair after routing
-  exists yet.
-* The staging SRAM's ``A_WEN`` with 0.803 ns of slew at slow (limit 0.595 ns),
-  and its ``A_DOUT[31]`` and ``A_DOUT[32]`` at 65.3 fF and 65.6 fF (limit
-  64 fF).
-* Flat skew at slow exceeds 0.7 ns, with 1.47, 1.26 and 1.45 ns within
-  ``clk_core``, ``clk_link`` and ``clk_cfg``, 1.60 ns and 0.83 ns from
-  ``clk_core`` to ``clk_link`` and ``clk_cfg`` at crossing endpoints, and
-  4.11 ns on ``clk_scan`` in shift. At fast all skews are within 0.68 ns.
-* Flat setup at slow of -0.095 ns on ``clk_core``, recovery -0.306 ns, and
-  -0.34 ns on the receive clocks, which comes from the port budget's reference
-  register taken over both levels. Flat hold is -0.156 ns at slow, -0.129 ns at
-  fast and -0.244 ns in shift.
-* The DRC finds 913 minimum-area markers on Metal2 (834), Metal3 (43) and Metal4
-  (36) inside the partitions, where the partition's own DRC of the same GDS has
-  none and the cause is not yet found. It also finds 634 markers of the kit's
-  recommended 7 um metal exit length at the bond pads, a global Metal2 density
-  of 34.0% against the 35% needed, and 39 windows of 800 um under 25% metal,
-  nearly all over the partitions. The latch-up and front-end rule sets had run
-  for 80 minutes without ending, so the chip has no sign-off record yet.
+* Hold at the four ``spw_din`` partition inputs in the chip's hierarchical
+  sign-off: -0.334 ns at slow, -0.247 ns at typical and -0.192 ns at fast. The
+  receive clock is created at the XOR beside the pads, so the pad's delay
+  counts on Din but not on the clock, and with the receive-clock registers
+  inside the partition view the budget counts from the clock's source. Flat
+  timing of the same paths meets setup by 0.34 ns and hold by 0.43 ns at slow.
+* Three shift paths from ``u_rmap_target`` into ``u_switch.u_table`` and
+  ``u_pktmem`` miss hold by up to 0.051 ns at fast.
+* Flat skew at slow within ``clk_core`` is 1.675 ns and from ``clk_core`` to
+  ``clk_link`` 0.901 ns. Over the registers alone ``clk_core`` spans 0.63 ns;
+  the top lockup latch ``scan_lockup_1`` arrives 0.58 ns after the latest
+  flop, and the SRAM clock pins up to 0.84 ns earlier than their planned
+  0.4 ns. Every other skew, and every skew at fast, is within 0.7 ns.
+* Flat hold in shift is -0.889 ns at slow and -0.483 ns at fast, inside the
+  partitions from receive-clock flops to ``clk_core`` synchronizer stages:
+  clk_scan reaches the partitions' ``rx_clk`` pins through the receive-clock
+  muxes about 2.8 ns before the flops on their ``clk_core`` pins.
+* The kit's recommended 7 um metal exit at the bond pads (Pad.fR) is not met
+  inside its own pad cells (634 markers, not counted by sign-off).
 * The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
   pads, where the kit's bond pad carries its pin. This is listed as a fault of
-  the tool.
+  the tool, and ``scripts/check_top_layer.tcl`` stands in.
 * No clock gates are used, so the transmit-buffer store is clocked every cycle.
-* From an all-ones start some chip bench runs fail in simulation, because reset
-  nets computed from flops that start at 1 never fall in Verilator. The chip's
-  gate simulation in sign-off passes.
-* Six surviving mutants are argued equivalent, not proven.
+* Mutant 102 of the chip (the first stage of ``u_rmap_port0.u_sync_cfg``
+  stuck at 1) answers a command one ``clk_cfg`` cycle early after a
+  ``clk_cfg`` reset and is not yet caught by a bench.
 * Scan capture under ``test_mode`` is neither timed nor simulated.
