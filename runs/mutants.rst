@@ -31,8 +31,9 @@ The new check in the chip bench was not seen to fail, because no chip mutant
 touches the line parity; it is the partner code that caught spw_port 92.
 
 The other six survivors were then taken to formal equivalence checks. Five are
-proved equivalent to the RTL and one, spw_router 102, is not equivalent and
-stays open.
+proved equivalent to the RTL. The sixth, spw_router 102, is not equivalent
+within ``rmap_port0``, but the switch never drives port 0 in the way that would
+show it, so it stays a survivor.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +57,7 @@ stays open.
      - proved
    * - spw_router 102
      - ``u_rmap_port0.u_sync_cfg.stage1`` stuck at 1
-     - open, commands can start one ``clk_cfg`` cycle earlier
+     - not equivalent alone, and not visible at the chip's pins
    * - spw_router 110
      - the ``blocked_age == 4`` term of the output timeout removed
      - proved, with a rule on ``sw_rx_valid`` read from the ports' RTL
@@ -182,19 +183,91 @@ Survivor still open
 spw_router 102 is not equivalent, so there is no proof. With ``stage1`` stuck at
 1, the ``clk_cfg`` side of both FIFOs in ``rmap_port0`` leaves reset one
 ``clk_cfg`` cycle early, while ``rmap_target`` leaves reset on its own
-synchronizer as before. A command character pushed in that cycle reaches the
-target one ``clk_cfg`` cycle earlier, and the command, its reply and
-``sw_tx_free`` of port 0 all move one cycle earlier. A bounded run of
-``rmap_port0`` against the mutant, with free inputs, found such a difference at
-step 23. It was run by hand and is not part of ``make prove-mutants``.
+synchronizer as before. A bounded run of ``rmap_port0`` against the mutant, with
+free inputs, found a difference at step 23. It was run by hand and is not part
+of ``make prove-mutants``.
 
-In the chip the character must be pushed within about four ``clk_core`` cycles
-of the FIFO's ``clk_core`` side leaving reset. Reading the switch, we find that
-this can happen after a ``clk_cfg`` soft reset, when a command that was spilled
-through the reset ends just before the release and another command is already
-waiting for port 0. No character is lost and the order is kept. The
-specification gives no reply latency, so a bench check would have to fix a
-cycle count that the design is free to change, and none was written.
+After a ``clk_cfg`` soft reset we count ``clk_core`` edges from the ``clk_cfg``
+edge that releases ``rst_cfg_n`` (edge 0). The table gives what leaves reset at
+each edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - RTL
+     - Mutant
+   * - 2
+     - FIFO ``clk_core`` side
+     - the same
+   * - 3
+     - ``fifo_live`` set, so a character can be pushed from edge 4
+     - the same
+   * - 4
+     - nothing
+     - FIFO ``clk_cfg`` side
+   * - 8
+     - FIFO ``clk_cfg`` side and ``rmap_target``
+     - ``rmap_target``, and the FIFO's ``clk_cfg`` side reads the write pointer
+
+The mutant therefore differs only when the write pointer has moved by edge 8,
+that is when a command character was pushed at edges 4 to 8. Edge 8 is included
+because ``clk_cfg`` comes from a flop on ``clk_core``, so in simulation the
+``clk_cfg`` flops see a push made at the same ``clk_core`` edge. With nothing
+pushed, the only difference is ``reply_ready`` rising one ``clk_cfg`` cycle
+early, and ``rmap_target`` reads it only together with ``reply_valid``, which is
+low at that time.
+
+The switch cannot push that early. Before edge 4, ``sw_tx_ready`` of port 0 is
+high only while the rest of a command open at the reset is being spilled. The
+switch writes port 0 at most once in five cycles (``sw_output``), and a written
+character is pushed two edges later, so the first character of the command
+waiting behind the spilled one is pushed six edges after the spilled command's
+end marker is captured (``tx_valid_q``). If that capture is at edge 2 or
+earlier, neither the spill nor ``fifo_live`` holds ``sw_tx_ready`` at edge 3.
+The output then sees port 0 drop and the waiting command is spilled whole,
+without a reply, in the RTL and the mutant alike. If the capture is at edge 3
+or later, the first push is at edge 9 or later. The earlier reading of the
+switch, that the fault shows when a spilled command ends just before the
+release, was one cycle out. A ``clk_core`` or pad reset resets the switch and
+every port's buffers as well, so nothing reaches port 0 for much longer. Under
+``test_mode`` both stages are bypassed.
+
+Three checks, all run by hand and none of them kept in the project, support
+this:
+
+* A copy of the chip bench with probes inside ``rmap_port0`` made 1,350
+  ``clk_cfg`` soft resets, each with a command sent to port 0 around the reset
+  and a read of ``ID`` sent behind it. In 747 of them the first command was
+  spilled through the reset, and its end marker was captured between edge -39
+  and edge 347. Every push that followed such an end marker came exactly six
+  edges after it. In the 280 with the capture at edge 1 or earlier nothing was
+  pushed and the read got no reply. Over all 1,350 the earliest push was at
+  edge 9, and the write pointer was never non-zero at the edge where the RTL
+  FIFO's ``clk_cfg`` side leaves reset. The bench itself may not reach inside
+  the chip, so it cannot carry these probes.
+* A miter of ``rmap_port0`` and the mutant, both behind output 0 of the switch
+  (five ``sw_input``, ``sw_alloc``, ``sw_output`` and ``sw_xbar`` wired as in
+  ``sw_switch``), found no difference in 120 steps (60 ``clk_core`` cycles from
+  power-up) with ``smtbmc``. It was run twice, with the ``clk_cfg`` flops
+  sampling before the ``clk_core`` edge they share and after it, as in
+  simulation. The link side of the switch
+  inputs, the table, the other outputs, the timeout and both domain resets are
+  free, with each reset released on its own clock and ``test_mode`` low.
+  ``rmap_target`` is replaced by the rule that ``reply_valid`` stays low until
+  one ``clk_cfg`` edge after its own release.
+* The same miter fails at step 24 with a free writer at port 0. With the switch
+  output writing once in four cycles (``free_wait`` loaded with 3), which is the
+  limit that the interfaces document gives under Transmit side, it fails at
+  step 56 with a push at edge 8. An unbounded run with ``abc pdr`` did not
+  finish in 50 minutes.
+
+By the reasoning above nothing at the pins can change, so no bench test can
+catch 102, and none was written. The interfaces document gives no reply
+latency, and the reset timing of ``rmap_port0`` and ``rmap_target`` against each
+other could only be checked inside the chip. In simulation the fault would
+become visible if the switch wrote port 0 every four cycles, which the interface
+allows.
 
 Checking the proofs
 -------------------

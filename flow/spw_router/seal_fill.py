@@ -89,13 +89,16 @@ for child in top.each_inst():
 # Activ and GatPoly fill
 # Cells, macros and pads keep their own active area, so their outlines,
 # grown by the 1.1 um of rules AFil.c and GFil.d, are the keep-out. Rows
-# alternate between 4.9 um Activ squares 1.0 um apart and 4.9 x 3.6 um
-# GatPoly bars 0.8 um apart, with 1.2 um between the rows, which gives 37%
-# Activ and 28% GatPoly where fill lands, and 2 um squares fill what is
-# left. Fill lands on about a sixth of the
-# chip, and with 3.4 um squares 1.6 um apart and 1.4 um bars the chip came
-# to 34.5% Activ and 13.4% GatPoly in all (run chip-route-2), under the
-# kit's minimum of 35% and 15%.
+# alternate between 4.9 um Activ squares 1.0 um apart and 4.9 um GatPoly
+# squares 0.8 um apart, with 1.1 um between the rows (rule GFil.d), which
+# gives 34% Activ and 35% GatPoly where fill lands. What is left takes 2 um
+# GatPoly squares first and 2 um Activ squares after, since GatPoly has the
+# smaller margin. Fill lands on about a sixth of the chip. With 3.4 um
+# squares 1.6 um apart and 1.4 um bars the chip came to 34.5% Activ and
+# 13.4% GatPoly in all (run chip-route-2), and with 3.6 um bars, 1.2 um
+# between the rows and only Activ in what was left to 36.2% and 14.5% on
+# the 8.9 mm2 outline (run chip-route-7), under the kit's minimum of 35%
+# and 15% for GatPoly.
 # The seal ring's Activ and pSD run up to the inner edge of EdgeSeal, and
 # at its cut corners fill within 1.1 um of them broke GFil.d, so the fill
 # stays 2 um inside that edge.
@@ -107,8 +110,9 @@ free.merge()
 activ_fill = layer(1, 22)
 poly_fill = layer(5, 22)
 activ_size = 4.9
-poly_height = 3.6
-period_y = activ_size + 1.2 + poly_height + 1.2
+poly_height = 4.9
+row_gap = 1.1
+period_y = activ_size + row_gap + poly_height + row_gap
 activ_cell = layout.create_cell("activ_fill_tile")
 activ_cell.shapes(activ_fill).insert(pya.DBox(0, 0, activ_size, activ_size))
 poly_cell = layout.create_cell("gatpoly_fill_tile")
@@ -121,9 +125,16 @@ top.fill_region(free, activ_cell.cell_index(), pya.Box(0, 0, micron(activ_size +
 activ_placed = pya.Region(top.begin_shapes_rec(activ_fill))
 poly_region = free - activ_placed.sized(micron(1.1))
 top.fill_region(poly_region, poly_cell.cell_index(), pya.Box(0, 0, micron(5.7), micron(poly_height)),
-                pya.Vector(micron(5.7), 0), pya.Vector(0, micron(period_y)), pya.Point(0, micron(activ_size + 1.2)),
+                pya.Vector(micron(5.7), 0), pya.Vector(0, micron(period_y)), pya.Point(0, micron(activ_size + row_gap)),
                 None, pya.Vector(0, 0), None)
-# Smaller Activ squares go where neither a large square nor a bar fits.
+# Smaller squares go where neither a large square nor a bar fits.
+poly_placed = pya.Region(top.begin_shapes_rec(poly_fill))
+poly_leftover = free - activ_placed.sized(micron(1.1)) - poly_placed.sized(micron(0.8))
+small_poly_cell = layout.create_cell("gatpoly_fill_small_tile")
+small_poly_cell.shapes(poly_fill).insert(pya.DBox(0, 0, 2.0, 2.0))
+top.fill_region(poly_leftover, small_poly_cell.cell_index(), pya.Box(0, 0, micron(2.8), micron(2.8)),
+                pya.Vector(micron(2.8), 0), pya.Vector(0, micron(2.8)), pya.Point(0, 0),
+                None, pya.Vector(0, 0), None)
 poly_placed = pya.Region(top.begin_shapes_rec(poly_fill))
 leftover = free - activ_placed.sized(micron(1.0)) - poly_placed.sized(micron(1.1))
 small_cell = layout.create_cell("activ_fill_small_tile")
