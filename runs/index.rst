@@ -181,6 +181,24 @@ not measure it.
      - 0
      - router 0; see ``signoff/pending``
      - same die, 18,056 top cells placed
+   * - port-route-7 release bars
+     - b59152a
+     - ``signoff run signoff/spw_port.toml --release`` on the layout of port-route-7: SIGNOFF PASS, 30 checks
+     - +0.254 (output to ``spw_dout``)
+     - 0
+     - +0.130 (fast)
+     - 0
+     - clean
+     - die 656,100 um2 against the 673,000 goal
+   * - chip-route-7
+     - f47ee2e to f4b1d6b, pending items of b59152a
+     - 8.9 mm2 outline, clock balancing and ECO on the routed database, GDS with seal ring and fill, whole sign-off with ``--record``
+     - flat: core +0.216, link +0.107, cfg +0.420, rx +0.343
+     - 0
+     - -0.334 (slow, four spw_din inputs, hierarchical), -0.051 (fast, shift); flat func +0.100 (slow), +0.002 (fast)
+     - 0 (25 edges on the first try, 84 um channels)
+     - router 0; sign-off in ``runs/chip-route-7.rst``
+     - die 3,037.44 x 2,926.56 um, 18,056 top cells placed
 
 Records:
 
@@ -195,5 +213,9 @@ Records:
   every clock net, to SIGNOFF PASS.
 * ``chip-route-5.rst``: the chip on the routed partition, from the new
   floorplan to its whole sign-off, flat timing and IR drop across the levels.
-* ``mutants.rst``: surviving mutants, the one a new check catches and the
-  others argued equivalent.
+* ``chip-route-7.rst``: the chip on the 8.9 mm2 outline, the clock balancing
+  and the ECO stage on the routed database, and its whole sign-off.
+* ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
+  traced to the simulator.
+* ``mutants.rst``: surviving mutants, the one a new check catches, the five
+  proved equivalent and the one still open.

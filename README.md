@@ -12,8 +12,8 @@ configuration clocks divided by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-The chip as routed (`make -f flow/spw_router.mk chip-image`, run chip-route-6,
-commit 3aea66a): the four partitions in the lower two thirds, the eight
+The chip as routed (`make -f flow/spw_router.mk chip-image`, run chip-route-7,
+flow of commit f4b1d6b): the four partitions in the lower two thirds, the eight
 packet-memory banks in two rows of facing pairs and the staging SRAM (turned)
 in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
@@ -23,34 +23,40 @@ kept north-east corner empty. The partition alone is in
 
 The partition `spw_port` is signed off: its whole `signoff run` ends in SIGNOFF
 PASS (run port-route-7, flow of commit b243412, recorded in `runs/signoff.csv`
-at d8b0fc2). The chip `spw_router` is routed to GDS with seal ring and fill,
-with the partitions' own GDS inside, and is not signed off. Its whole run
-(chip-route-6, commit 3aea66a) meets setup at every corner and misses hold on
-a few paths and three SRAM pin limits, each listed in `signoff/pending`.
-Flat timing, insertion, skew and Dout-Sout skew are measured by
-`scripts/flat_timing.sh` on both levels' extracted netlists, IR drop across
-the levels by `scripts/check_ir.sh`, and placed cells by
-`scripts/check_cells.tcl`. Runs are listed in `runs/index.rst`.
+at d8b0fc2), and `signoff run signoff/spw_port.toml --release` passed the
+release bars on that layout at commit b59152a (30 checks, outline goal
+included). The chip `spw_router` is routed to GDS with seal ring and fill on
+the 8.9 mm2 outline, with the partitions' own GDS inside, and is not signed
+off. Its whole run (chip-route-7, GDS fill of 47b96b4, recorded in
+`runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, DRC and LVS among
+them, and two stay open under `signoff/pending`, slack (hold at the four
+`spw_din` partition inputs and three shift paths at fast) and the routing
+top-layer item, which is listed as a fault of the tool. Flat timing, insertion, skew and Dout-Sout skew are measured
+by `scripts/flat_timing.sh` on both levels' extracted netlists, IR drop across
+the levels by `scripts/check_ir.sh`, placed cells by `scripts/check_cells.tcl`
+and the top metals by `scripts/check_top_layer.tcl` (`make own-checks`). Runs
+are listed in `runs/index.rst`; the chip's last one is recorded in
+`runs/chip-route-7.rst`.
 
-| Target | Limit | Partition (port-route-7) | Chip (chip-route-6) |
+| Target | Limit | Partition (port-route-7) | Chip (chip-route-7) |
 | --- | --- | --- | --- |
-| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | met at every corner; flat -0.095 ns, recovery -0.306 |
-| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | -0.131 ns slow (16 endpoints), -0.111 ns fast (14) |
-| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 4.55 (clk_core), 4.69 (clk_link), 4.60 (clk_cfg) ns at slow; 4.95 (clk_scan) |
-| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow 1.47, 1.26, 1.45 within; 1.60 (clk_link), 0.83 (clk_cfg) to clk_core; fast all within 0.68 |
-| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.096 ns slow, 0.030 ns fast (same edge) |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off's ir passes with each partition at its own 28.89 mW; chip grid 1.64% VDD, 1.41% VSS, 1.95% VDD in all (`check_ir.sh`) |
-| DRC and LVS | clean | clean | LVS clean (26 of 26); DRC: 913 minimum-area markers inside the partitions, 634 recommended pad-exit markers, Metal2 density 34.0%, 39 metal windows (see `signoff/pending`) |
+| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | +0.187 ns in sign-off; flat +0.216 (clk_core), +0.107 (clk_link), +0.420 (clk_cfg), +0.343 (rx_clk), recovery +0.168 |
+| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | sign-off -0.334 ns slow, -0.192 ns fast at the four `spw_din` partition inputs, -0.051 ns fast in shift (3 endpoints); flat func +0.100 slow, +0.002 fast; flat shift -0.889 slow, -0.483 fast |
+| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 4.64 (clk_core), 4.00 (clk_link), 3.96 (clk_cfg), 4.97 (clk_scan) ns at slow |
+| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 |
+| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) |
+| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 |
 | cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) |
 | SRAMs | 14 | 1 | 10 top, 14 in all |
 | transmit-buffer depth | 128 to 216 | 216 | \- |
-| die | \- | 948.48 x 691.74 um, core fixed at 941.76 x 684.18 um | 3,037.44 x 3,279.36 um, core 2,311.68 x 2,553.6 um |
-| utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | north band 52.1%, centre column 29.5% (placed, run chip-route-5) |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core 2,311.68 x 2,200.8 um |
+| utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | top 54.4% at the floorplan; placed 55.7%: north band 62.2%, centre column 38.4%, channels 0.7% |
 | credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- |
 | line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) |
 | coverage, lines and branches | 90% | 98.8% and 97.6% | 98.3% and 97.1% |
-| mutants caught | 26 of 30, 14 of 20 | 29 and 18 | 30 and 17 |
-| power on the workload, typical | \- | 28.89 mW | passes sign-off's power check; figure in the run's report |
+| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open |
+| power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) |
 | scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass |
 
 ## RTL freeze
@@ -67,41 +73,49 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table with a test or run for every finding, the Murphi models, the
 Python reference model and its cases, the full RTL at size, both benches with
 every run passing, the partition from RTL to GDS and hand-off views with
-SIGNOFF PASS, the chip floorplan for the routed partition (north band at 52%),
-the scan shift of all six chains, and placed cells and IR drop across levels.
+SIGNOFF PASS, the chip outline within the 8.9 mm2 goal (held by
+`scripts/check_chip_floorplan.tcl` in CI), the chip's ECO stage on the routed
+database (clock balancing, then hold, setup, slew and capacitance), every slew
+and capacitance limit of the chip, flat setup and func hold at slow and fast,
+IR drop and placed cells across the levels, the hand-off views (`make views`),
+the integration notes (`doc/integration.rst`), and five of the six surviving
+mutants, proved equivalent by `make prove-mutants`.
 
 Open:
 
-- The chip is not signed off. Its whole run (chip-route-6) misses hold on
-  paths from the partitions' outputs into the top and inside the packet
-  memory (16 endpoints at slow, worst -0.131 ns; 14 at fast, -0.111 ns) and
-  slew and capacitance at three pins of the staging SRAM, each with its
-  figure in `signoff/pending`. Hold is repaired before global routing on
-  placement estimates, and no repair after routing exists yet.
-- Skew measured flat misses 0.7 ns at the slow corner (clk_core 1.47 ns,
-  clk_link to clk_core 1.60 ns), mostly between the partitions' flops, the
-  SRAMs and the top's flops, which the chip's tree balances only by their
-  means. At the fast corner every skew is within 0.68 ns. The flat setup miss
-  of the receive clocks (-0.34 ns) comes from the port budget's reference
-  register, which flat timing takes from both levels.
-- The chip's DRC has 913 minimum-area markers on Metal2 to Metal4 inside the
-  partitions (about 228 in each), where the partition's own DRC of the same
-  GDS has none, and the cause is not yet found; 634 markers of the kit's
-  recommended 7 um metal exit length at the bond pads; global Metal2 density
-  of 34.0% (35% needed) and 39 metal windows under 25%, nearly all over the
-  partitions. The fill of 3aea66a brought Activ and GatPoly to 35.2% and
-  15.1%, which pass. LVS is clean. The deck's latch-up and front-end rule
-  sets had run for 80 minutes without ending when this was written, so their
-  result and the chip's record row are still to come.
-- The routing-layer item of the chip is listed as `tool:` (tried again with
-  sign-off 1.6d): the chip's 33 ports are seen on TopMetal2, where the kit's
-  bond pads carry their pins.
+- The chip is not signed off: its whole run ends in SIGNOFF OPEN with the two
+  items below and the listed top-layer item.
+- Hold at the four `spw_din` partition inputs in the chip's hierarchical
+  sign-off (-0.334 ns slow, -0.192 ns fast). The receive clock is created at
+  the XOR beside the pads, so the pad's delay counts on Din and not on the
+  clock, and with every receive-clock register inside the partition view the
+  input budget counts from the clock's source. Flat timing of the same paths
+  meets setup by 0.34 ns and hold by 0.43 ns at slow; the delay cell that the
+  hierarchical check wants cost 0.34 ns of flat setup in run chip-route-6.
+- Three shift paths at the fast corner miss hold by up to 0.051 ns in the
+  hierarchical sign-off.
+- Flat skew at slow within clk_core is 1.675 ns and from clk_core to clk_link
+  0.901 ns, over 0.7: the registers span 0.63 ns, and the top lockup latch
+  and the SRAM clock pins fall outside (see `runs/chip-route-7.rst`). Every
+  skew at the fast corner is within 0.7 ns.
+- Flat hold in shift misses by 0.889 ns at slow inside the partitions, where
+  clk_scan reaches the receive-clock pins about 2.8 ns before the clk_core
+  pins; a delay on clk_scan ahead of the receive-clock muxes is the fix, not
+  yet made.
+- The north band is at 62.2% placed against the 52% plan, since its nine
+  SRAMs alone fill 50.2% of it at the outline goal.
+- The recommended pad-exit rule (Pad.fR, 634 markers inside the kit's pad
+  cells, not counted by sign-off): a bond-pad offset with 7 um exit strips is
+  designed and was shown to clear the markers on a copy of the GDS, but is not
+  in the flow.
+- The routing-layer item of the chip stays listed as `tool:`: the chip's 33
+  ports are seen on TopMetal2, where the kit's bond pads carry their pins.
+  `scripts/check_top_layer.tcl` stands in and passes.
+- Mutant 102 of the chip (`u_rmap_port0.u_sync_cfg.stage1` stuck at 1) is not
+  equivalent and is not yet caught by a bench.
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
-- From an all-ones start some chip bench runs fail in simulation, because reset
-  nets computed from flops that start at 1 never fall in Verilator. The chip's
-  gate simulation in the sign-off run passes.
-- Six surviving mutants are argued equivalent in `runs/mutants.rst`, not
-  proven.
+- Release 1.0 has not been made: it needs `make signoff` from a clean clone and
+  `signoff run --release` on both configurations with nothing open.
 
 ## Test command
 
@@ -112,25 +126,31 @@ make ci
 `.ci/run` installs what it needs and calls it. `make ci` runs, at both levels,
 `signoff run --only lock,design,bench` and `--only coverage,mutants`, the
 reference model's self-checks and case regeneration, the four-state reset check
-(`scripts/xcheck_reset.sh`), the partition flow through detailed placement with
-its floorplan check, the scan shift of its chain and `signoff run --early`, and
-the chip's synthesis with `signoff run --early` on its netlist. It ends with a
-line `ci: 7 passed, 0 failed`. A clean clone of commit cef220b ran it green in
-12 minutes, beside a sign-off run.
+(`scripts/xcheck_reset.sh`, from X, all-ones and all-zeros starts), the formal
+proofs of the surviving mutants (`make prove-mutants`), the partition flow
+through detailed placement with its floorplan check, the scan shift of its
+chain and `signoff run --early`, and the chip flow through placement with
+`scripts/check_chip_floorplan.tcl` and `signoff run --early` on its netlist.
+It ends with a line `ci: 8 passed, 0 failed`. Clean clones of commits f4b1d6b
+and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs.
 
 Other targets: `make model` runs the two Murphi models (outside CI);
 `make -f flow/Makefile finish views` takes the partition to GDS and writes its
 LEF and Liberty; `make -f flow/spw_router.mk chip-gds` takes the chip to GDS
-with seal ring and fill; `make scan-shift` shifts through every chain of both
-levels; `make own-checks` runs the project's own scripts on the finished
-levels (placed cells and utilization, IR drop across the levels, flat timing
-in both modes); `make signoff` rebuilds every level to GDS and runs the whole
-sign-off and those scripts (hours, outside CI).
+with seal ring and fill, through the ECO stages `chip-clock` (clock balancing
+on the routed database) and `chip-eco` (hold, setup, slew and capacitance);
+`make scan-shift` shifts through every chain of both levels; `make
+own-checks` runs the project's own scripts on the finished levels (placed
+cells and utilization, the top metals, IR drop across the levels, flat timing
+in both modes); `make views` writes the hand-off views; `make signoff`
+rebuilds every level to GDS and runs the whole sign-off and those scripts
+(hours, outside CI).
 
 ## Hand-off views
 
 `make views` brings both levels up to date, as `make signoff` does, and then
-runs `scripts/write_views.sh`. The script empties `build/views/`, writes the
+runs `scripts/write_views.sh`. The script ran on the layouts of port-route-7
+and chip-route-7 (GDS of 47b96b4) and every view was written and checked. The script empties `build/views/`, writes the
 files below into it and checks each one as it is written. Every check runs,
 and the script ends with a non-zero exit and the reasons when a view can't be
 written or a check fails. `MANIFEST` is written last, only when every check
@@ -188,6 +208,7 @@ four-state check in Icarus Verilog, the models in rumur (Murphi) and Python 3.
 | `constraints` | SDC for `func` and `shift` at both levels |
 | `flow` | OpenROAD-flow-scripts settings and the project's hooks |
 | `signoff` | sign-off configurations, locked limits, pending items |
-| `scripts` | the project's own checks |
-| `doc` | plan, interface, design review |
+| `scripts` | the project's own checks, hand-off views, pad table |
+| `formal/mutants` | mutant patches and equivalence proofs (`make prove-mutants`) |
+| `doc` | plan, interface, design review, integration notes |
 | `runs` | table of runs and records of the runs that decided something |
