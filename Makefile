@@ -6,7 +6,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: signoff scan-shift ci model cases check-cases unit bench bench-port bench-router mutants \
-        flow-ci xcheck signoff clean-signoff own-checks views
+        flow-ci xcheck signoff clean-signoff own-checks views release
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
 CHIP_FLOW := $(MAKE) --no-print-directory -f flow/spw_router.mk
@@ -97,12 +97,13 @@ own-checks:
 	scripts/flat_timing.sh || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "make own-checks: failed:$$failed"; exit 1; fi
 
-# Every level from its sources to GDS, then the sign-off runs and the own
-# scripts. Each step runs even when an earlier check fails, and the target
-# fails at the end if any did.
+# Every level from its sources to GDS with every hand-off view (make views),
+# then the sign-off runs and the own scripts. Each step after the views runs
+# even when an earlier check fails, and the target fails at the end if any did.
 signoff:
-	$(FLOW) finish views check
-	$(CHIP_FLOW) chip-gds chip-check
+	$(MAKE) --no-print-directory views
+	$(FLOW) check
+	$(CHIP_FLOW) chip-check
 	@failed=""; \
 	scripts/scan_shift.sh build/spw_port/results 1 || failed="$$failed scan-shift-port"; \
 	scripts/scan_shift.sh build/spw_router/results 6 build/spw_port/results || failed="$$failed scan-shift-chip"; \
@@ -111,6 +112,14 @@ signoff:
 	$(SIGNOFF) run signoff/spw_router.toml -j 6 || failed="$$failed spw_router"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+# The release bars of both levels on the built layouts (signoff run --release),
+# each in a folder of its own so that it can run beside make signoff's runs
+release:
+	@failed=""; \
+	$(SIGNOFF) run signoff/spw_port.toml --release -j 6 --out build/release/spw_port || failed="$$failed spw_port"; \
+	$(SIGNOFF) run signoff/spw_router.toml --release -j 6 --out build/release/spw_router || failed="$$failed spw_router"; \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi
 
 # Hand-off views of both levels in build/views, each checked as it is written
 views:
