@@ -591,8 +591,12 @@ and those of sign-off and of the flat analysis are also listed in
   sign-off: -0.334 ns at slow, -0.247 ns at typical and -0.192 ns at fast. The
   receive clock is created at the XOR beside the pads, so the pad's delay
   counts on Din but not on the clock, and with the receive-clock registers
-  inside the partition view the budget counts from the clock's source. Flat
-  timing of the same paths meets setup by 0.34 ns and hold by 0.43 ns at slow.
+  inside the partition view the budget counts from the clock's source. The
+  sign-off places a port budget at the mean arrival of the clock's registers
+  but leaves registers inside hardened blocks out of that mean, so this item
+  is listed as a fault of the tool. Flat timing of the same paths
+  (``scripts/flat_timing.sh``), with the registers in view, meets setup by
+  0.34 ns and hold by 0.43 ns at slow.
 * Three shift paths from ``u_rmap_target`` into ``u_switch.u_table`` and
   ``u_pktmem`` miss hold by up to 0.051 ns at fast.
 * Flat skew at slow within ``clk_core`` is 1.675 ns and from ``clk_core`` to

@@ -199,6 +199,15 @@ not measure it.
      - 0 (25 edges on the first try, 84 um channels)
      - router 0; sign-off in ``runs/chip-route-7.rst``
      - die 3,037.44 x 2,926.56 um, 18,056 top cells placed
+   * - release-1.0
+     - c9fcfa9 (clean clone, tag ``v1.0``)
+     - ``make signoff`` from an empty build, then ``make release``: partition SIGNOFF PASS in both; chip SIGNOFF OPEN (whole run) and FAIL (``--release``) on routing and slack
+     - same as chip-route-7: sign-off setup +0.187 (chip), +0.254 (partition)
+     - 0
+     - -0.334 (slow, four spw_din inputs, hierarchical), -0.051 (fast, shift)
+     - 0
+     - clean: DRC 3 of 3, LVS 26 of 26 (chip)
+     - same die; 122 min to every view from an empty build
 
 Records:
 
@@ -215,6 +224,8 @@ Records:
   floorplan to its whole sign-off, flat timing and IR drop across the levels.
 * ``chip-route-7.rst``: the chip on the 8.9 mm2 outline, the clock balancing
   and the ECO stage on the routed database, and its whole sign-off.
+* ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, with stage times and verdicts.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five

@@ -19,6 +19,23 @@ in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
 `doc/images/port_final.png` (`make -f flow/Makefile image`, run port-route-7).
 
+## Release 1.0
+
+Release 1.0 is commit c9fcfa9, tagged `v1.0`. **The design is not signed
+off**: the partition passes, and the chip's sign-off stays open on the items
+listed under "What is closed and what is open". From a clean clone of that
+commit, `make signoff` rebuilt both levels and every hand-off view in 122
+minutes and ended with the partition at SIGNOFF PASS and the chip at SIGNOFF
+OPEN (29 checks passed; open: routing, slack), and the project's own checks
+failing on flat timing only (the skew and shift-hold misses listed below), so
+the target ended with `failed: own-checks`. The whole target took 4 h 26 min.
+`make release` gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the
+chip on the same two items, since a release takes no pending item. The
+figures of these runs are the same as in runs port-route-7 and chip-route-7,
+on which the table below rests, except two that the table now gives from this
+run (the partition's branch coverage and the chip's core rows). The run is
+recorded in `runs/release-1.0.rst`.
+
 ## Targets and measured results
 
 The partition `spw_port` is signed off: its whole `signoff run` ends in SIGNOFF
@@ -50,11 +67,11 @@ are listed in `runs/index.rst`; the chip's last one is recorded in
 | cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) |
 | SRAMs | 14 | 1 | 10 top, 14 in all |
 | transmit-buffer depth | 128 to 216 | 216 | \- |
-| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core 2,311.68 x 2,200.8 um |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core set at 2,311.68 x 2,200.8 um, its rows 2,311.68 x 2,199.96 um (5,085,604 um2 in sign-off and `check_cells.tcl`, run release-1.0) |
 | utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | top 54.4% at the floorplan; placed 55.7%: north band 62.2%, centre column 38.4%, channels 0.7% |
 | credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- |
 | line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) |
-| coverage, lines and branches | 90% | 98.8% and 97.6% | 98.3% and 97.1% |
+| coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | 98.3% and 97.1% |
 | mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open |
 | power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) |
 | scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass |
@@ -86,10 +103,13 @@ Open:
 - The chip is not signed off: its whole run ends in SIGNOFF OPEN with the two
   items below and the listed top-layer item.
 - Hold at the four `spw_din` partition inputs in the chip's hierarchical
-  sign-off (-0.334 ns slow, -0.192 ns fast). The receive clock is created at
-  the XOR beside the pads, so the pad's delay counts on Din and not on the
-  clock, and with every receive-clock register inside the partition view the
-  input budget counts from the clock's source. Flat timing of the same paths
+  sign-off (-0.334 ns slow, -0.247 ns typical, -0.192 ns fast), listed as a
+  fault of the tool (`tool:` in `signoff/pending`). The receive clock is
+  created at the XOR beside the pads, so the pad's delay counts on Din and not
+  on the clock. The sign-off sets a port's budget from the mean arrival of
+  the clock's registers but leaves out registers inside hardened blocks, and
+  every receive-clock register is inside a partition, so the input budget
+  counts from the clock's source. Flat timing of the same paths
   meets setup by 0.34 ns and hold by 0.43 ns at slow; the delay cell that the
   hierarchical check wants cost 0.34 ns of flat setup in run chip-route-6.
 - Three shift paths at the fast corner miss hold by up to 0.051 ns in the
@@ -114,8 +134,9 @@ Open:
 - Mutant 102 of the chip (`u_rmap_port0.u_sync_cfg.stage1` stuck at 1) is not
   equivalent and is not yet caught by a bench.
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
-- Release 1.0 has not been made: it needs `make signoff` from a clean clone and
-  `signoff run --release` on both configurations with nothing open.
+- Release 1.0 (c9fcfa9) is therefore made from the best routed database, not
+  from a signed-off one: the chip's `--release` run fails on the routing and
+  slack items above.
 
 ## Test command
 
@@ -132,7 +153,8 @@ through detailed placement with its floorplan check, the scan shift of its
 chain and `signoff run --early`, and the chip flow through placement with
 `scripts/check_chip_floorplan.tcl` and `signoff run --early` on its netlist.
 It ends with a line `ci: 8 passed, 0 failed`. Clean clones of commits f4b1d6b
-and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs.
+and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs, and of
+the release commit c9fcfa9 in 28 minutes, beside the release build.
 
 Other targets: `make model` runs the two Murphi models (outside CI);
 `make -f flow/Makefile finish views` takes the partition to GDS and writes its
@@ -143,14 +165,19 @@ on the routed database) and `chip-eco` (hold, setup, slew and capacitance);
 own-checks` runs the project's own scripts on the finished levels (placed
 cells and utilization, the top metals, IR drop across the levels, flat timing
 in both modes); `make views` writes the hand-off views; `make signoff`
-rebuilds every level to GDS and runs the whole sign-off and those scripts
-(hours, outside CI).
+builds every level to GDS with every hand-off view, then runs the flow checks,
+the scan shift and the four-state reset check, the whole sign-off of both
+levels and those scripts (4 h 26 min from an empty build in run release-1.0,
+with `make release` and a CI run beside it; outside CI);
+`make release` runs `signoff run --release` on both configurations, each
+into a folder of its own under `build/release/`.
 
 ## Hand-off views
 
 `make views` brings both levels up to date, as `make signoff` does, and then
 runs `scripts/write_views.sh`. The script ran on the layouts of port-route-7
-and chip-route-7 (GDS of 47b96b4) and every view was written and checked. The script empties `build/views/`, writes the
+and chip-route-7 (GDS of 47b96b4), and again in run release-1.0 from an empty
+build, and every view was written and checked. The script empties `build/views/`, writes the
 files below into it and checks each one as it is written. Every check runs,
 and the script ends with a non-zero exit and the reasons when a view can't be
 written or a check fails. `MANIFEST` is written last, only when every check
