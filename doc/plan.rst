@@ -73,17 +73,20 @@ pad, partition trees included. Each partition builds its three synchronous
 trees to one stated insertion, and the top balances its own trees to it.
 
 Skew is measured flat, over both levels, by ``scripts/flat_timing.sh``. For
-each of ``clk_core``, ``clk_link`` and ``clk_cfg`` we take the late arrival of
-the clock at every register clock pin of the domain (the partitions' flops
-included), at one corner and with the derates of that corner's analysis, and
-report the spread between the earliest and the latest. An SRAM clock pin is
-planned 0.4 ns ahead of the flops, for the SRAM's hold times of up to 1.0 ns,
-so it counts with 0.4 ns added. Between ``clk_core`` and a divided clock, the
-skew is the capture arrival less the launch arrival on every register-to-
-register path between the two. Both must stay within 0.7 ns at the slow and
-the fast corner. In shift, ``clk_scan`` reaches every tree through its mux and
-the chains change branch only through lockup latches, so its spread is
-reported but not held to that figure.
+every clock of a mode (``clk_core``, ``clk_link``, ``clk_cfg`` and ``rx_clk1``
+to ``rx_clk4`` in functional mode, ``clk_scan`` in shift) we take the late
+arrival of the clock at every register clock pin of the domain (the
+partitions' flops included), at one corner and with the derates of that
+corner's analysis, and report the spread between the earliest and the latest.
+The two divider flops sit at the root and drive clocks, so they are left out
+in both modes. An SRAM clock pin is planned 0.4 ns ahead of the flops, for the
+SRAM's hold times of up to 1.0 ns, so it counts with 0.4 ns added. Between
+``clk_core`` and a divided clock, the skew is the capture arrival less the
+launch arrival on every register-to-register path between the two. Every
+figure must stay within 0.7 ns at the slow and the fast corner. In shift,
+``clk_scan`` reaches every tree through its mux, the receive-clock trees
+included, and a tester's capture pulse meets the same spread, so it is held
+to the same figure.
 
 The estimates at the clock tree stage differ from the routed wires by up to
 0.9 ns from branch to branch (run chip-route-6), so the top's trees are
@@ -102,6 +105,37 @@ outside budget is 6 ns of each 15.036 ns bit (2.0 ns D-S skew included), two
 ``rx_clk`` edges can be as close as 9.04 ns. Paths inside the ``rx_clk`` domain
 are timed against that spacing, and the domain has one flop stage between an
 edge and the FIFO write.
+
+The receiver samples ``Din`` on the ``rx_clk`` edge that ``Din``'s own change
+forms, so it captures the new bit (capture-new). The chip's constraints
+therefore create each receive clock on its ``spw_din`` and ``spw_sin`` ports.
+The pads, the XOR and the mux then lie in the clock's path, and ``Din`` is timed
+as that clock used as data from its own port, with no input delay. A setup
+multicycle of 0 from each ``spw_din`` port to like edges of its clock, through
+the partition's ``spw_din`` pin, checks ``Din`` against the edge it forms. The
+default hold check then falls on the edge before. Unlike edges carry 6.898 ns of
+setup uncertainty (9.04 ns spacing with the usual 0.902 ns) and 6.046 ns of
+hold uncertainty. Like edges keep 0.902 ns, since a change of ``Din`` and its
+own edge move together.
+
+The multicycle holds because of the DS code. At each bit boundary exactly one of
+``Din`` and ``Sin`` changes, so ``rx_clk`` toggles once a bit and a change of
+``Din`` always forms an edge of its own. The edge before it was formed one bit
+earlier by the other line, and the next change of ``Din`` comes at least one bit
+later. Each window may shrink by the 6 ns of outside delay to the 9.04 ns of
+edge spacing. The link partner of both benches asserts both properties on the
+lines that it drives (``tb/spw_ds_partner.sv``).
+
+With the multicycle, ``Din`` must reach the partition pin ahead of its edge by
+the setup time in the partition's view plus 0.902 ns. The partition's own
+constraints assume a lead of 1.0 ns. The pad, XOR and mux alone left 0.1 ns at
+fast (run chip-route-7). The tree stage therefore puts a delay chain between
+each XOR and its mux, which only the recovered clock passes, and grows it until
+that check has 0.25 ns to spare at slow and at fast. ``scripts/flat_timing.sh``
+reports the lead at the partition pins, the multicycle's setup slack at the
+``Din`` flops and the edge spacing that the constraints apply, at slow, typical
+and fast. The STA takes the clock's earliest arrival over both of its sources,
+so a faster ``Sin`` pad counts against the lead.
 
 In scan shift (``test_mode`` = 1) every clock mux selects ``clk_scan``, each
 ``rx_clk`` included, and every domain reset comes straight from ``rst_n``.

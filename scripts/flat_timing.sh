@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # Flat timing of spw_router in both modes, one sta session per mode and corner
-# Usage: scripts/flat_timing.sh [CORNER ...]   (default: slow fast)
+# Usage: scripts/flat_timing.sh [CORNER ...]   (default: slow typ fast)
 set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 export FLAT_BUILD="${FLAT_BUILD:-$root/build}"
 export FLAT_OUT="${FLAT_OUT:-$root/build/own/flat_timing}"
 modes="${FLAT_MODES:-func shift}"
-corners="${*:-slow fast}"
+corners="${*:-slow typ fast}"
 mkdir -p "$FLAT_OUT"
 
 # Netlists from the flow's databases

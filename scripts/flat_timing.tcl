@@ -318,17 +318,23 @@ proc active_edge {vertex} {
   return $active
 }
 
-# The dividers feed the generated clocks' source pins through the clock
-# muxes, so they are found in the fan-in of those pins.
+# The dividers feed the divided clocks' muxes, so they are found in the
+# fan-in of the muxes' functional inputs. In shift they are clk_scan's
+# registers but still sit at the root, so they are left out in both modes.
+set registers [dict create]
+foreach instance [all_registers -cells] {
+  dict set registers [get_full_name $instance] 1
+}
 set dividers [dict create]
-foreach clock [all_clocks] {
-  if {[$clock is_generated]} {
-    foreach source [$clock sources] {
-      foreach instance [get_fanin -to $source -flat -only_cells] {
-        dict set dividers [get_full_name $instance] 1
-      }
+foreach pin {u_clk_rst_ctrl.u_mux_link.u_cell/A0 u_clk_rst_ctrl.u_mux_cfg.u_cell/A0} {
+  foreach instance [get_fanin -to [get_pins $pin] -flat -only_cells] {
+    if {[dict exists $registers [get_full_name $instance]]} {
+      dict set dividers [get_full_name $instance] 1
     }
   }
+}
+if {[dict size $dividers] != 2} {
+  problem "expected two divider flops, found [dict keys $dividers]"
 }
 
 sta::worst_slack_cmd max
@@ -538,9 +544,8 @@ proc pad_arrival {clock} {
 # checks above already carry, do not widen the skew. An SRAM clock pin is
 # planned 0.4 ns ahead of the flops for the SRAM's hold times, so it counts
 # with that offset added. In shift, clk_scan reaches the three functional
-# trees and the receive-clock trees through their muxes, and the chains
-# cross between those branches only through lockup latches, so its spread
-# is reported and not held to the functional domains' 0.7 ns.
+# trees and the receive-clock trees through their muxes, and it is held to
+# the same 0.7 ns.
 set sram_offset 0.4
 proc effective_arrival {pin sides} {
   set time [dict get $sides max]
@@ -549,7 +554,7 @@ proc effective_arrival {pin sides} {
   }
   return $time
 }
-set synchronous [expr {$mode eq "func" ? {clk_core clk_link clk_cfg} : {clk_scan}}]
+set synchronous [expr {$mode eq "func" ? {clk_core clk_link clk_cfg rx_clk1 rx_clk2 rx_clk3 rx_clk4} : {clk_scan}}]
 foreach clock $synchronous {
   if {![dict exists $arrival $clock]} {
     problem "no register clock pin of $clock"
@@ -573,11 +578,7 @@ foreach clock $synchronous {
   set spread [expr {[tcl::mathfunc::max {*}$effective] - [tcl::mathfunc::min {*}$effective]}]
   puts "NOTE $clock: [dict size $pins] register clock pins, latest $latest, earliest $earliest"
   figure insertion/$clock $insertion 6.0 [expr {$insertion ne "" && $insertion <= 6.0}]
-  if {$clock eq "clk_scan"} {
-    puts "INFO skew/$clock/$run [format %.3f $spread] (reported, not judged)"
-  } else {
-    figure skew/$clock $spread 0.7 [expr {$spread <= 0.7}]
-  }
+  figure skew/$clock $spread 0.7 [expr {$spread <= 0.7}]
 
   # Registers on paths within the domain, and the worst launch-capture pair
   # among the worst paths of each endpoint. Both are printed for reference
@@ -646,6 +647,114 @@ if {$mode eq "func"} {
     }
     puts "NOTE clk_core and $divided: $count register pairs, worst $worst_pair"
     figure skew/clk_core-$divided [expr {abs($worst_skew)}] 0.7 [expr {abs($worst_skew) <= 0.7}]
+  }
+}
+
+# Link inputs
+# Each receive clock starts at its Din and Sin ports, and Din is captured on
+# the edge that its own change forms (a setup multicycle of 0 in the SDC).
+# Three figures per port and edge of the source: the Din lead at the
+# partition's pins, from Din's latest arrival at the first cells behind the
+# spw_din pin to the edge's earliest arrival at the first cells behind the
+# rx_clk pin, against the 1.0 ns that the partition's constraints assume;
+# the multicycle's worst setup slack at the Din flops; and the edge spacing
+# that the SDC leaves between unlike edges, half the period less their
+# setup uncertainty and plus the 0.902 ns that every receive-clock path
+# carries, which must not exceed the 9.04 ns that 6 ns of outside delay
+# leave of a bit.
+proc boundary_pins {port name} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet u_port$port/$name]] {
+    if {[llength [$pin vertices]] && [string match u_port$port/* [get_full_name $pin]] && [get_property $pin direction] eq "input"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc source_edge_arrivals {pins clock side} {
+  set times [dict create]
+  foreach pin $pins {
+    foreach transition {rise fall} {
+      set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock} [$path tag] -> name mark] || $name ne $clock} {
+          continue
+        }
+        set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+        set time [ns [expr {[$path arrival] - [[sta::find_clock $clock] time $edge]}]]
+        if {![dict exists $times $edge]} {
+          dict set times $edge $time
+        } elseif {$side eq "max"} {
+          dict set times $edge [expr {max($time, [dict get $times $edge])}]
+        } else {
+          dict set times $edge [expr {min($time, [dict get $times $edge])}]
+        }
+      }
+      $paths finish
+    }
+  }
+  return $times
+}
+
+if {$mode eq "func"} {
+  set sdc_copy $out/${mode}_$corner.sdc
+  write_sdc -no_timestamp $sdc_copy
+  set file [open $sdc_copy]
+  set written [read $file]
+  close $file
+  foreach port {1 2 3 4} {
+    set clock rx_clk$port
+    set data_pins [boundary_pins $port spw_din]
+    set clock_pins [boundary_pins $port rx_clk]
+    if {![llength $data_pins] || ![llength $clock_pins]} {
+      problem "no cells behind the spw_din or rx_clk pin of u_port$port"
+      figure din_lead_pin/port$port "" 1.0 0
+    } else {
+      set data [source_edge_arrivals $data_pins $clock max]
+      set edges [source_edge_arrivals $clock_pins $clock min]
+      foreach edge {rise fall} {
+        if {![dict exists $data $edge] || ![dict exists $edges $edge]} {
+          problem "no $edge arrival of $clock at the spw_din or rx_clk cells of u_port$port"
+          figure din_lead_pin/port$port/$edge "" 1.0 0
+          continue
+        }
+        set lead [expr {[dict get $edges $edge] - [dict get $data $edge]}]
+        figure din_lead_pin/port$port/$edge $lead 1.0 [expr {$lead >= 1.0}]
+      }
+    }
+
+    set worst ""
+    set count 0
+    foreach path_end [find_timing_paths -through [get_pins u_port$port/spw_din] -path_delay max \
+        -group_path_count 100000 -endpoint_path_count 4] {
+      if {![string match "*Multicycle -end 0 -max*" [[$path_end path] tag]]} {
+        continue
+      }
+      incr count
+      set slack [ns [$path_end slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {!$count} {
+      problem "no multicycle-0 path through u_port$port/spw_din"
+    } else {
+      puts "NOTE port $port: $count Din flop ends of the multicycle 0"
+    }
+    figure din_flop_setup/port$port $worst 0.0 [expr {$worst ne "" && $worst >= 0.0}]
+
+    foreach {from to} {rise fall fall rise} {
+      set pattern [format {set_clock_uncertainty -%s_from \[get_clocks \{%s\}\] -%s_to \[get_clocks \{%s\}\]\s+-setup (\S+)} $from $clock $to $clock]
+      if {![regexp -- $pattern $written -> uncertainty]} {
+        problem "no $from-to-$to setup uncertainty of $clock in the SDC as read"
+        figure edge_spacing/$clock/$from-$to "" 9.04 0
+        continue
+      }
+      set spacing [expr {[ns [[sta::find_clock $clock] period]] / 2.0 - $uncertainty + 0.902}]
+      figure edge_spacing/$clock/$from-$to $spacing 9.04 [expr {$spacing <= 9.0405}]
+    }
   }
 }
 

@@ -5,6 +5,16 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
+
+# Clock wire RC
+# The platform's clock estimate has the resistance of Metal2. The routed
+# clock nets of run chip-route-7 ran 32% on Metal2, 38% on Metal3, 23% on
+# Metal4 and 7% on Metal5, and those over 200 um 18%, 36%, 32% and 14%.
+# With each layer's own values (Metal5 as fitted before global routing) the
+# long nets come to 1.31e-3 kOhm/um and 1.79e-4 pF/um, against the
+# platform's 2.49e-3 and 1.45e-4. The balancing below had put the
+# partitions' clock pins up to 0.94 ns later than they were routed.
+set_wire_rc -clock -resistance 1.31E-03 -capacitance 1.79E-04
 estimate_parasitics -placement
 
 # Dividers at the root
@@ -214,6 +224,41 @@ foreach port {1 2 3 4} {
     set_dont_touch [get_nets -of_objects [get_pins u_pad_spw_$signal$port/p2c]]
   }
 }
+
+# Receive clock lead
+# Din's change reaches the partition's spw_din pin through its pad alone,
+# and the edge it forms reaches the rx_clk pin through the same pad, the XOR
+# and the mux. That left Din 0.3 ns ahead of its edge at the fast corner in
+# run chip-route-7, where the partition's view and the like-edge uncertainty
+# ask about 0.95 ns. A delay chain between each XOR and its mux, which only
+# the recovered clock passes, makes up the lead. It grows until the
+# multicycle-0 check at the partition pin has the margin below at both
+# corners, since the uncertainty does not scale with the corner while the
+# cells do.
+set lead_margin 0.25
+set lead_cells 0
+foreach port {1 2 3 4} {
+  set data_pin [get_pins u_port$port/spw_din]
+  set mux_input [get_pins u_rx_clk_rec$port.u_mux.u_cell/A0]
+  set box [[sta::sta_to_db_pin $mux_input] getBBox]
+  for {set round 0} {$round < 8} {incr round} {
+    set slack [get_property $data_pin slack_max]
+    if {$slack >= $lead_margin} {
+      break
+    }
+    set chosen [expr {$lead_margin - $slack > 0.3 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    incr lead_cells
+    insert_buffer -buffer_cell $chosen -load_pins $mux_input \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name rx_lead_$lead_cells -net_name rx_lead_net_$lead_cells
+    estimate_parasitics -placement
+  }
+  puts [format "post_cts: port %d Din lead slack %.3f ns" $port [get_property $data_pin slack_max]]
+  if {[get_property $data_pin slack_max] < $lead_margin} {
+    error "post_cts: the Din lead of port $port stays short"
+  }
+}
+puts "post_cts: $lead_cells delay cells ahead of the receive-clock muxes"
 
 repair_timing_helper
 detailed_placement
