@@ -42,7 +42,8 @@ proc electrical_misses {} {
 # hold at the fast corner of a three-corner session, by up to 0.64 ns on
 # paths of clk_link and clk_cfg, where a session of that corner alone found
 # 14. Each corner and mode is therefore timed in a session of its own. This
-# script starts those sessions on itself, with ECO_EXTRACT or ECO_TIMING set.
+# script starts those sessions on itself, with ECO_EXTRACT, ECO_TIMING or
+# ECO_SHIFT_HOLD set.
 proc eco_session {variable value log} {
   set ::env($variable) $value
   exec [info nameofexecutable] -no_init -no_splash -exit -threads 4 $::eco_script >& $::env(LOG_DIR)/$log
@@ -102,6 +103,73 @@ if {[info exists ::env(ECO_TIMING)]} {
   exit
 }
 
+# Shift hold
+# In shift every register runs on clk_scan and no clock is divided, so one
+# session with all three corners times shift hold right. The session of the
+# repairs reads func only, where the paths between the clk_cfg and clk_core
+# trees start or end on a divided clock and are left out of hold. Cells
+# chosen for them from the figures before any edit came out short in run
+# chip-route-7. A driver's net came back 50 fF lighter from its new route,
+# which took 0.10 ns from u_switch.u_table.rmap_addr[6], and the sharp slew
+# that a cell gives its pin took 0.07 ns of hold-time credit from
+# u_pktmem.req_addr_q[6]. This session therefore chooses the cells in rounds
+# and times shift again after each, and the session of the repairs places
+# the same cells at the same pins. A split net keeps its old wire here, so a
+# lighter new route can still take part of the margin (rmap_addr[6] kept
+# 0.017 ns at fast when this stage ran on the layout of chip-route-7).
+if {[info exists ::env(ECO_SHIFT_HOLD)]} {
+  lassign $::env(ECO_SHIFT_HOLD) database result
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach library $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $library
+    }
+  }
+  read_db $database
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach corner $corners {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/eco_before_$corner.spef
+  }
+  read_mode_sdc shift
+
+  set chosen {}
+  set count 0
+  for {set round 1} {$round <= 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
+    set placed 0
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set name [get_full_name $pin]
+      set slack [get_property $path slack]
+      if {[$pin is_top_level_port] || [[[sta::sta_to_db_pin $pin] getNet] isDoNotTouch]} {
+        continue
+      }
+      set cell [expr {$hold_margin - $slack <= 0.1 ? "sg13g2_dlygate4sd1_1" : "sg13g2_dlygate4sd3_1"}]
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      incr count
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+        -buffer_name eco_shift_$count -net_name eco_shift_net_$count
+      dict lappend chosen $name $cell
+      incr placed
+      puts "eco_shift: round $round, $name at [format %.3f $slack] ns, $cell"
+    }
+    if {!$placed} {
+      break
+    }
+  }
+
+  set short {}
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    lappend short [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  puts "eco_shift: $count delay cells, worst shift hold [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+  set file [open $result w]
+  puts $file [list chosen $chosen short $short]
+  close $file
+  exit
+}
+
 proc corner_timing {label database} {
   eco_session ECO_EXTRACT [list $database $label] 5_4_eco_${label}_extraction.log
   set results {}
@@ -129,6 +197,13 @@ proc step_done {name} {
 set eco_input $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_4_clock.odb"}]
 set before [corner_timing before $eco_input]
 step_done timing_before
+
+set shift_result $::env(OBJECTS_DIR)/eco_shift_hold.tcl
+eco_session ECO_SHIFT_HOLD [list $eco_input $shift_result] 5_4_eco_shift_hold.log
+set file [open $shift_result]
+set shift_hold [read $file]
+close $file
+step_done shift_hold
 
 # Libraries and database
 define_corners {*}$corners
@@ -164,6 +239,37 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 step_done load
+
+# Shift hold
+# The cells of the shift session go in first, so that the func repairs
+# below time them. Each endpoint's cells are kept only if its func setup
+# slack covers them at the slow corner.
+set shift_cells 0
+set shift_endpoints {}
+dict for {endpoint cells} [dict get $shift_hold chosen] {
+  set pin [get_pins $endpoint]
+  set setup_cost 0.0
+  foreach cell $cells {
+    set setup_cost [expr {$setup_cost + ($cell eq "sg13g2_dlygate4sd1_1" ? 0.32 : 0.71)}]
+  }
+  if {[get_property $pin slack_max] < $setup_cost + $setup_margin} {
+    puts "eco: $endpoint short in shift, but its setup slack cannot take [llength $cells] delay cells"
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  foreach cell $cells {
+    incr shift_cells
+    insert_buffer -buffer_cell $cell -load_pins $pin -location $location \
+      -buffer_name eco_shift_$shift_cells -net_name eco_shift_net_$shift_cells
+  }
+  lappend shift_endpoints $endpoint
+  puts "eco: $endpoint short in shift, [join $cells {, }]"
+}
+if {[dict size [dict get $shift_hold short]]} {
+  puts "eco: still short in shift in its own session: [dict get $shift_hold short]"
+}
+step_done shift_hold_cells
 
 # Slew and capacitance
 # repair_design leaves the SRAM pins alone. A buffer goes in front of each
@@ -239,14 +345,16 @@ step_done setup
 # them wrong. The other paths read exactly as in the sessions of one corner:
 # on the layout of run chip-route-6 the same 16, 9 and 14 endpoints missed
 # at slow, typical and fast, and the same 30, 34 and 61 had less than the
-# margin in functional mode.
+# margin in functional mode. An endpoint that has shift cells already is
+# judged again after the reroute, not from its figure before them.
 set endpoints {}
-dict for {corner by_mode} $before {
-  dict for {mode result} $by_mode {
-    foreach {endpoint slack} [dict get $result short] {
-      if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
-        dict set endpoints $endpoint $slack
-      }
+foreach corner $corners {
+  foreach {endpoint slack} [dict get $before $corner func short] {
+    if {$endpoint in $shift_endpoints} {
+      continue
+    }
+    if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+      dict set endpoints $endpoint $slack
     }
   }
 }
@@ -263,7 +371,7 @@ step_done hold
 
 # Endpoints still short
 # repair_timing can leave a few endpoints (RSZ-0064), and it does not see
-# the divided clocks' paths or the shift mode. Each such endpoint gets delay
+# the divided clocks' paths. Each such endpoint in func gets delay
 # cells in front of its pin. At the fast corner a dlygate4sd1_1 gives about
 # 0.12 ns and a dlygate4sd3_1 0.28 ns, and at the slow corner up to 0.32
 # and 0.71 ns, which its setup slack must cover.
@@ -402,7 +510,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added ($electrical_cells buffers for slew and capacitance, $setup_cells for setup, $hold_cells delay cells after repair_timing)"
+puts "eco: $added cells added ($shift_cells delay cells for shift, $electrical_cells buffers for slew and capacitance, $setup_cells for setup, $hold_cells delay cells after repair_timing)"
 puts "eco: detailed route ended with $violations violations"
 puts [format "%-6s %-6s %17s %17s %17s %17s" corner mode "setup (ns)" "hold (ns)" "slew (ns)" "cap (pF)"]
 set misses {}
