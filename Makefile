@@ -5,7 +5,7 @@ NUM_CORES ?= 8
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: signoff scan-shift ci model cases check-cases unit bench bench-port bench-router mutants \
+.PHONY: signoff scan-shift ci model cases check-cases unit bench bench-port bench-router bench-units mutants \
         flow-ci xcheck signoff clean-signoff own-checks views release
 
 FLOW := $(MAKE) --no-print-directory -f flow/Makefile
@@ -45,6 +45,26 @@ bench-router:
 
 bench: bench-port bench-router
 
+# Unit bench of rmap_port0, where the switch side can write as often as the
+# interface allows (the chip's switch never does, so only this bench sees a
+# clk_cfg side that leaves reset early)
+UNIT_DIR := build/ci/rmap_port0
+UNIT_TESTS := stream reset_cfg reset_core reset_mixed
+UNIT_RTL ?= rtl/lib/rst_sync.v rtl/top/rmap_port0.v
+bench-units:
+	@rm -rf $(UNIT_DIR) && mkdir -p $(UNIT_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --Mdir $(UNIT_DIR)/obj --cc --main --exe --prefix Vbench --top-module rmap_port0_tb -o bench \
+	  --x-initial unique --x-assign unique \
+	  $(UNIT_RTL) tb/tb_pkg.sv tb/rmap_port0_tb.sv > $(UNIT_DIR)/build.log 2>&1
+	$(MAKE) -s -C $(UNIT_DIR)/obj -f Vbench.mk OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $(UNIT_DIR)/build.log 2>&1
+	@set -e; for test in $(UNIT_TESTS); do for seed in 1 2 3; do \
+	  log=$(UNIT_DIR)/$$test.$$seed.log; \
+	  $(UNIT_DIR)/obj/bench +test=$$test +verilator+seed+$$seed > $$log 2>&1 || true; \
+	  if grep -q '^BENCH PASS' $$log; then echo "rmap_port0_tb +test=$$test seed $$seed: PASS"; \
+	  else echo "rmap_port0_tb +test=$$test seed $$seed: FAIL, see $$log"; exit 1; fi; \
+	done; done
+
 mutants:
 	$(SIGNOFF) run signoff/spw_port.toml --only coverage,mutants --out build/ci/spw_port.mutants
 	$(SIGNOFF) run signoff/spw_router.toml --only coverage,mutants --out build/ci/spw_router.mutants
@@ -70,7 +90,7 @@ flow-ci:
 	$(SIGNOFF) run signoff/spw_router.toml --early build/spw_router/results/1_2_yosys.v --out build/ci/spw_router.early
 
 # Make stops at the first failing step, so reaching the summary means all passed.
-CI_STEPS := bench-port bench-router mutants prove-mutants unit check-cases xcheck flow-ci
+CI_STEPS := bench-port bench-router bench-units mutants prove-mutants unit check-cases xcheck flow-ci
 
 ci:
 	@set -e; for step in $(CI_STEPS); do \

@@ -269,6 +269,74 @@ other could only be checked inside the chip. In simulation the fault would
 become visible if the switch wrote port 0 every four cycles, which the interface
 allows.
 
+Unit testbench of rmap_port0
+----------------------------
+
+102 is now caught by a testbench of ``rmap_port0`` alone, ``rmap_port0_tb`` in
+``tb/rmap_port0_tb.sv``. It drives the port from a switch writer and reader on
+``clk_core`` and a stand-in for ``rmap_target`` on ``clk_cfg``. ``clk_cfg`` is
+divided from ``clk_core`` by flops as in ``clk_rst_ctrl``, and each domain reset
+is released through a ``rst_sync`` on its own clock. The stand-in takes its
+reset as ``rmap_target`` does, from both domain resets through a ``rst_sync`` of
+its own. The writer keeps only to the Transmit side rules of the interfaces
+document (one write in four cycles, and only while ``sw_tx_ready`` is high and
+``sw_tx_free`` is at least 2), so after a reset it writes as soon as the port
+is ready, sooner than the switch can.
+
+The bench checks that:
+
+* every command and reply packet arrives whole and in order, where a packet in
+  flight at a reset may be missing or whole, and a reply may also arrive as a
+  prefix closed by EEP;
+* ``sw_tx_free`` is at most 16, and 0 while ``sw_tx_ready`` is low;
+* the port's ``clk_cfg`` side leaves a reset on the same ``clk_cfg`` edge as
+  the target, so after an edge at which the target was still held,
+  ``cmd_valid`` and ``reply_ready`` are low.
+
+The last check is the one that sees 102. In the mutant ``reply_ready`` rises one
+``clk_cfg`` edge early at every release of a reset, the power-up reset
+included. After a ``clk_cfg`` reset with a write at the earliest cycle,
+``cmd_valid`` rises early with it. The other checks were each seen to fail
+once on a copy of ``rmap_port0`` with a fault of its own (a command bit
+inverted, ``sw_tx_free`` left at 1 while not ready, and no EEP after a
+``clk_cfg`` reset).
+
+We applied 102 by hand to a copy of ``rmap_port0.v`` whose ``u_sync_cfg`` is a
+copy of ``rst_sync`` with ``stage1`` tied to 1. Both copies were built with
+Verilator 5.046 from ``rtl/lib/rst_sync.v``, ``rtl/top/rmap_port0.v``,
+``tb/tb_pkg.sv`` and ``tb/rmap_port0_tb.sv`` (top ``rmap_port0_tb``,
+``--timing``, ``--x-initial unique``) and run with ``+test=NAME`` and seeds 1 to
+3. ``reset_cfg``, ``reset_core`` and ``reset_mixed`` each make 400 domain
+resets, held for eight ``clk_cfg`` cycles as ``SOFT_RESET`` holds them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL, seeds 1 to 3
+     - Mutant 102, errors at seeds 1, 2, 3
+   * - ``+test=stream``
+     - PASS
+     - FAIL, 1, 1, 1
+   * - ``+test=reset_cfg``
+     - PASS
+     - FAIL, 383, 375, 371
+   * - ``+test=reset_core``
+     - PASS
+     - FAIL, 387, 390, 389
+   * - ``+test=reset_mixed``
+     - PASS
+     - FAIL, 390, 382, 373
+
+The sign-off does not run this bench. Its ``[[extra_bench]]`` takes only
+another bench of the chip top, with the design once as ``dut``, so the mutants
+check still runs the chip bench alone. ``signoff run signoff/spw_router.toml
+--only lock,design,bench,coverage,mutants`` on the current benches caught 30 of
+30 and 17 of 20, and still lists 101, 102 and 110 as survivors. ``make
+bench-units`` runs the bench, four tests at seeds 1 to 3, and is a step of
+``make ci``. Given the mutant's two files in place of the RTL (``UNIT_RTL``),
+it stopped at its first run, ``+test=stream`` at seed 1.
+
 Checking the proofs
 -------------------
 
