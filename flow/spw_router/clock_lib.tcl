@@ -16,10 +16,12 @@ proc pick_delay_cell {gap} {
 # A partition's flops see its clock pin's arrival plus the partition's own
 # insertion, which its view gives as min and max clock tree paths. The
 # timer does not add them to the pin's arrival.
-proc partition_insertion {liberty} {
-  set text [read [open $liberty]]
+proc partition_insertion {liberty {clocks {clk_core clk_link clk_cfg}}} {
+  set file [open $liberty]
+  set text [read $file]
+  close $file
   set insertion {}
-  foreach clock {clk_core clk_link clk_cfg} {
+  foreach clock $clocks {
     set start [string first "pin(\"$clock\")" $text]
     if {$start < 0} {
       error "no pin $clock in $liberty"

@@ -1,38 +1,63 @@
 # Clock balancing on the routed database, the first step of the ECO stage
-# The estimates at the clock tree stage put the partitions' clk_core pins up
-# to 0.9 ns later than the routed wires did, and a bank's branch 0.3 ns, so
-# the flat skew at slow was 1.5 ns in run chip-route-6. Here, on the slow
-# corner's extraction, every group of sinks on one driver is padded with
-# delay cells until its latest sink is within the window of the latest sink
-# of all three clocks. A partition counts with its view's insertion added to
-# its pin, and an SRAM clock pin 0.4 ns early, the offset its hold times
-# want. The new cells are legalized with every other cell locked, and
-# eco.tcl routes them with its own changes.
 
-# Slow corner extraction, as in eco.tcl, in a session of its own: the
-# detailed router read jogs into the wires at macro pins after an extraction
-# in its own session (DRT-1010).
+set clock_script [file normalize [info script]]
+
+# Extraction
+# Runs in a session of its own, on a database written for it: the detailed
+# router read jogs into the wires at macro pins after an extraction in its
+# own session (DRT-1010). The factors are those of eco.tcl and apply to the
+# nominal extraction each time.
 if {[info exists ::env(ECO_CLOCK_EXTRACT)]} {
-  read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+  lassign $::env(ECO_CLOCK_EXTRACT) database label
+  read_db $database
   foreach {layer ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4.0 TopVia2 2.2} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(OBJECTS_DIR)/eco_clock_slow.spef
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(OBJECTS_DIR)/eco_clock_${label}_$corner.spef
+  }
   exit
 }
-set ::env(ECO_CLOCK_EXTRACT) 1
-exec [info nameofexecutable] -no_init -no_splash -exit -threads 8 [file normalize [info script]] >& $::env(LOG_DIR)/5_4_clock_extraction.log
-unset ::env(ECO_CLOCK_EXTRACT)
 
-set_thread_count 8
+# Partition clock pins in shift
+# The shift constraints cannot follow the functional ones in one session,
+# whose case analysis would stay, so each corner is timed in a session of
+# its own.
+if {[info exists ::env(ECO_CLOCK_SHIFT)]} {
+  lassign $::env(ECO_CLOCK_SHIFT) corner database parasitics result
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty $library
+  }
+  read_db $database
+  read_spef $parasitics
+  set ::clock_tree_built 1
+  read_sdc $::env(SHIFT_SDC_FILE)
+  sta::worst_slack_cmd max
+  set file [open $result w]
+  foreach port {1 2 3 4} {
+    foreach pin {rx_clk clk_core clk_link clk_cfg} {
+      puts $file [list $port $pin [get_property [get_pins u_port$port/$pin] arrival_max_rise]]
+    }
+  }
+  close $file
+  exit
+}
+
+proc clock_session {variable value log} {
+  set ::env($variable) $value
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads 6 $::clock_script >& $::env(LOG_DIR)/$log
+  unset ::env($variable)
+}
+
+set_thread_count 6
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-read_spef $::env(OBJECTS_DIR)/eco_clock_slow.spef
+set database $::env(RESULTS_DIR)/5_3_fillcell.odb
+read_db $database
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -42,18 +67,27 @@ source $::env(CHIP_DIR)/eco_route.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 remove_fillers
 source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 set window 0.15
 set sram_offset 0.4
+set shift_limit_fast 0.3
+set max_rounds 5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]
+foreach corner {slow fast} {
+  dict set shift_insertion $corner [partition_insertion $::env(PARTITION_VIEWS)/spw_port_$corner.lib {clk_core clk_link clk_cfg rx_clk}]
+}
 
 # Sinks and what counts as their arrival
+# A lockup latch is open while its clock is low, so it counts by its
+# falling edge, less half a period. The clk_core pad falls about 0.35 ns
+# slower than it rises at the slow corner, and the rising edge put
+# scan_lockup_1 0.58 ns after the flops in run chip-route-7.
 proc clock_sinks {insertion sram_offset} {
   set sinks {}
   foreach clock {clk_core clk_link clk_cfg} {
+    set fall_time [expr {[get_property [get_clocks $clock] period] / 2.0}]
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
@@ -63,168 +97,298 @@ proc clock_sinks {insertion sram_offset} {
       if {[string match u_clk_rst_ctrl.link_phase* [get_full_name $cell]] || [string match u_clk_rst_ctrl.cfg_phase* [get_full_name $cell]]} {
         continue
       }
-      dict set sinks [get_full_name $pin] 0.0
+      if {[string match *_N [get_property $pin lib_pin_name]]} {
+        dict set sinks [get_full_name $pin] [list fall [expr {-$fall_time}]]
+      } else {
+        dict set sinks [get_full_name $pin] {rise 0.0}
+      }
     }
   }
   foreach pin [get_pins -quiet {*/clk_core */clk_link */clk_cfg}] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "spw_port"} {
-      dict set sinks [get_full_name $pin] [dict get $insertion [get_property $pin lib_pin_name]]
+      dict set sinks [get_full_name $pin] [list rise [dict get $insertion [get_property $pin lib_pin_name]]]
     }
   }
   foreach pin [get_pins -quiet {*/A_CLK */B_CLK}] {
     if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]] && [get_nets -quiet -of_objects $pin] ne ""} {
-      dict set sinks [get_full_name $pin] $sram_offset
+      dict set sinks [get_full_name $pin] [list rise $sram_offset]
     }
   }
   return $sinks
 }
 
-proc sink_arrival {name offset} {
-  return [expr {[get_property [get_pins $name] arrival_max_rise] + $offset}]
+proc sink_arrival {sinks name} {
+  lassign [dict get $sinks $name] edge offset
+  return [expr {[get_property [get_pins $name] arrival_max_$edge] + $offset}]
 }
 
-# Groups by driving cell
+# Groups by driving cell and edge
 proc sink_groups {sinks} {
   set groups {}
-  dict for {name offset} $sinks {
+  dict for {name entry} $sinks {
     set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
       error "eco_clock: no driver for $name"
     }
-    dict lappend groups [[$driver getInst] getName] $name
+    dict lappend groups [list [[$driver getInst] getName] [lindex $entry 0]] $name
   }
   return $groups
 }
 
 proc arrival_spread {sinks} {
-  set values [lmap {name offset} $sinks {sink_arrival $name $offset}]
+  set values [lmap name [dict keys $sinks] {sink_arrival $sinks $name}]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Delay chains of the clock tree stage
-# post_cts.tcl delayed each register tree at its root, and each SRAM clock
-# pin, on placement estimates (up to 1.4 ns for clk_cfg and 1.6 ns for a
-# bank). Those cells become plain buffers here, and the padding below sets
-# every branch again. They are swapped rather than removed, since removing a
-# buffer stops the incremental global router (GRT-0703).
-set touched {}
-set swapped {}
-set fast_buffer [[ord::get_db] findMaster sg13g2_buf_2]
-foreach cell [get_cells -quiet {registers_skew_* sram_skew_*}] {
-  set inst [$block findInst [get_full_name $cell]]
-  foreach pin [get_pins [get_full_name $cell]/*] {
-    lappend touched [get_full_name [get_nets -of_objects $pin]]
+# Partition flops in shift
+# For each clock mux that clk_scan passes in shift, how much earlier its
+# branch reaches the partitions' flops than clk_core does, each pin's
+# arrival with the partition's own insertion. A receive-clock mux serves
+# one partition, and the clk_link and clk_cfg muxes take the mean of the
+# four. Pins padded in the current round count with their padding.
+proc shift_gaps {result insertion {padding {}}} {
+  set file [open $result]
+  set text [read $file]
+  close $file
+  set flops {}
+  foreach line [split [string trim $text] \n] {
+    lassign $line port pin arrival
+    set moved [expr {[dict exists $padding u_port$port/$pin] ? [dict get $padding u_port$port/$pin] : 0.0}]
+    dict set flops $port $pin [expr {$arrival + $moved + [dict get $insertion $pin]}]
   }
-  $inst swapMaster $fast_buffer
-  lappend swapped [$inst getName]
+  set gaps {}
+  foreach port {1 2 3 4} {
+    dict set gaps u_rx_clk_rec$port.u_mux.u_cell [expr {[dict get $flops $port clk_core] - [dict get $flops $port rx_clk]}]
+  }
+  foreach clock {link cfg} {
+    set sum 0.0
+    foreach port {1 2 3 4} {
+      set sum [expr {$sum + [dict get $flops $port clk_core] - [dict get $flops $port clk_$clock]}]
+    }
+    dict set gaps u_clk_rst_ctrl.u_mux_$clock.u_cell [expr {$sum / 4.0}]
+  }
+  return $gaps
 }
-puts "eco_clock: [llength $swapped] delay cells of the clock tree stage made plain buffers"
 
-set sinks [clock_sinks $insertion $sram_offset]
-lassign [arrival_spread $sinks] earliest latest
-puts [format "eco_clock: %d sinks, arrival at slow %.3f to %.3f ns before balancing" [dict size $sinks] $earliest $latest]
-
-# Padding
-# Every gap is measured before the first edit, since an edited net loses
-# its extracted parasitics, and each chain is made of the cells' nominal
-# delays. The rerouted and extracted database shows what it gave.
-set gaps {}
-dict for {driver names} [sink_groups $sinks] {
-  set group_latest [tcl::mathfunc::max {*}[lmap name $names {sink_arrival $name [dict get $sinks $name]}]]
-  set gap [expr {$latest - $group_latest - $window / 2.0}]
-  if {$gap >= $window / 2.0} {
-    dict set gaps $driver [list $gap $names]
-  }
+proc cell_driving {pin} {
+  set output [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  return [get_full_name [get_cells -of_objects $output]]
 }
-# Each chain grows at the driver's input until its own delay, measured
-# from its first input to the driver's input, covers the gap. Both ends lie
-# on nets that the edit has left without extracted parasitics, so the
-# difference holds better than either arrival.
-set padding_cells 0
-set split_groups 0
-dict for {driver entry} $gaps {
-  lassign $entry gap names
-  set net [get_nets -of_objects [get_pins [lindex $names 0]]]
-  set loads [get_pins -of_objects $net -filter "direction == input"]
-  lassign [[$block findInst $driver] getLocation] x y
-  set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  if {[llength $loads] == [llength $names] && [get_pins -quiet $driver/A] ne ""} {
-    set input [get_pins $driver/A]
-  } else {
-    # The driver also feeds other branches, so the group gets a buffer of
-    # its own and the chain goes ahead of that.
-    incr split_groups
-    incr padding_cells
-    lappend touched [get_full_name $net]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
-      -buffer_name clock_split_$split_groups -net_name clock_split_net_$split_groups
-    set tail [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $names 0]]] -filter "direction == output"]
-    set input [get_pins [get_full_name [get_cells -of_objects $tail]]/A]
-    set gap [expr {$gap - ([get_property $tail arrival_max_rise] - [get_property $input arrival_max_rise])}]
-  }
+
+# Delay chain at an input pin
+# Each new cell goes between the chain and the pin, until the chain's own
+# delay, from its first input to the pin, covers the gap. Both ends lie on
+# nets that the edit has left without parasitics, so the difference holds
+# better than either arrival, and the next round measures what it gave.
+proc delay_chain {input gap location prefix} {
+  set cells {}
   set first ""
   set added 0.0
-  while {$gap - $added >= 0.08} {
-    lassign [pick_delay_cell [expr {$gap - $added}]] cell delay
-    lappend touched [get_full_name [get_nets -of_objects $input]]
-    incr padding_cells
+  while {$gap - $added >= $::window / 2.0} {
+    lassign [pick_delay_cell [expr {$gap - $added}]] cell
+    incr ::chain_cells
     insert_buffer -buffer_cell $cell -load_pins $input -location $location \
-      -buffer_name clock_pad_$padding_cells -net_name clock_pad_net_$padding_cells
+      -buffer_name ${prefix}_$::chain_cells -net_name ${prefix}_net_$::chain_cells
+    set new_cell [cell_driving $input]
+    lappend cells $new_cell
     if {$first eq ""} {
-      set new_output [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
-      set first [get_pins [get_full_name [get_cells -of_objects $new_output]]/A]
+      set first [get_pins $new_cell/A]
     }
     set added [expr {[get_property $input arrival_max_rise] - [get_property $first arrival_max_rise]}]
   }
+  return $cells
 }
-puts "eco_clock: $split_groups groups split from a shared driver"
-puts "eco_clock: [dict size $gaps] early groups padded with $padding_cells delay cells"
 
-# Legalization
-# Only the new cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![string match clock_pad_* $name] && ![string match clock_split_* $name] && $name ni $swapped && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+set chain_cells 0
+set split_groups 0
+set padding_cells 0
+set shift_cells 0
+set swapped {}
+set stage_start [clock seconds]
+for {set round 1} {1} {incr round} {
+  # Fresh parasitics
+  clock_session ECO_CLOCK_EXTRACT [list $database round$round] 5_4_clock_extraction_$round.log
+  read_spef $::env(OBJECTS_DIR)/eco_clock_round${round}_slow.spef
+  foreach corner {slow fast} {
+    set result $::env(OBJECTS_DIR)/eco_clock_round${round}_shift_$corner.txt
+    clock_session ECO_CLOCK_SHIFT [list $corner $database $::env(OBJECTS_DIR)/eco_clock_round${round}_$corner.spef $result] \
+      5_4_clock_shift_${round}_$corner.log
+    dict set shift_result $corner $result
+    dict set shift_gap $corner [shift_gaps $result [dict get $shift_insertion $corner]]
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-lassign [arrival_spread $sinks] earliest after
-puts [format "eco_clock: arrival at slow %.3f to %.3f ns after padding, before routing" $earliest $after]
+  foreach corner {slow fast} {
+    puts "eco_clock: round $round, partitions' clk_core flops after those behind each mux in shift at $corner (ns): [join [lmap {mux gap} [dict get $shift_gap $corner] {format "%s %.3f" $mux $gap}] ", "]"
+  }
 
-# Reroute
-# Every net that lost or gained a pin, and every net of a new cell.
-set nets {}
-foreach name [lsort -unique $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    dict set nets $name $net
+  # Delay chains of the clock tree stage
+  # post_cts.tcl delayed each register tree at its root, and each SRAM
+  # clock pin, on placement estimates (up to 1.4 ns for clk_cfg and 1.6 ns
+  # for a bank). Those cells become plain buffers here, and the padding
+  # below sets every branch again. They are swapped rather than removed,
+  # since removing a buffer stops the incremental global router (GRT-0703).
+  if {$round == 1} {
+    set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+    foreach cell [get_cells -quiet {registers_skew_* sram_skew_*}] {
+      set inst [$block findInst [get_full_name $cell]]
+      $inst swapMaster $buffer_master
+      lappend swapped [$inst getName]
+    }
+    puts "eco_clock: [llength $swapped] delay cells of the clock tree stage made plain buffers"
   }
-}
-foreach inst [$block getInsts] {
-  if {[string match clock_pad_* [$inst getName]] || [string match clock_split_* [$inst getName]] || [$inst getName] in $swapped} {
-    foreach iterm [$inst getITerms] {
+
+  sta::worst_slack_cmd max
+  set sinks [clock_sinks $insertion $sram_offset]
+  lassign [arrival_spread $sinks] earliest latest
+  puts [format "eco_clock: round %d, %d sinks, arrival at slow %.3f to %.3f ns" $round [dict size $sinks] $earliest $latest]
+
+  # Early groups
+  # The target is the latest sink of the first round. Later rounds lift
+  # only what fell short of it, since chasing the latest sink of each round
+  # let every overshoot pull all other branches up after it. Every gap is
+  # taken before the first edit, since an edited net loses its extracted
+  # parasitics.
+  if {$round == 1} {
+    set target $latest
+  }
+  set gaps {}
+  dict for {key names} [sink_groups $sinks] {
+    set group_latest [tcl::mathfunc::max {*}[lmap name $names {sink_arrival $sinks $name}]]
+    set gap [expr {$target - $group_latest - $window / 2.0}]
+    if {$gap >= $window / 2.0} {
+      dict set gaps $key [list $gap $names]
+    }
+  }
+
+  # Shift gaps
+  set padding {}
+  dict for {key entry} $gaps {
+    foreach name [lindex $entry 1] {
+      dict set padding $name [lindex $entry 0]
+    }
+  }
+  set shift_padding [shift_gaps [dict get $shift_result slow] [dict get $shift_insertion slow] $padding]
+  set early_muxes {}
+  set late_muxes {}
+  dict for {mux gap} $shift_padding {
+    if {$gap >= $window} {
+      lappend early_muxes $mux
+    } elseif {$gap <= -$window} {
+      lappend late_muxes $mux
+    }
+  }
+  puts "eco_clock: round $round, [dict size $gaps] groups early against [format %.3f $target] ns, in shift early behind {$early_muxes}, late behind {$late_muxes}"
+
+  if {![dict size $gaps] && ![llength $early_muxes]} {
+    break
+  }
+  if {$round == $max_rounds || [llength $late_muxes]} {
+    dict for {key entry} $gaps {
+      puts [format "eco_clock: %s (%s edge) %.3f ns short for %s" {*}$key [lindex $entry 0] [lindex $entry 1]]
+    }
+    write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
+    error "eco_clock: the clocks do not settle after $round rounds"
+  }
+
+  set new_cells {}
+  global_route -start_incremental
+
+  # Padding
+  # Each group is padded at its driver's input, or behind a buffer of its
+  # own where the driver also feeds other branches.
+  dict for {key entry} $gaps {
+    lassign $key driver
+    lassign $entry gap names
+    set net [get_nets -of_objects [get_pins [lindex $names 0]]]
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    lassign [[$block findInst $driver] getLocation] x y
+    set location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[llength $loads] == [llength $names] && [get_pins -quiet $driver/A] ne ""} {
+      set input [get_pins $driver/A]
+    } else {
+      incr split_groups
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
+        -buffer_name clock_split_$split_groups -net_name clock_split_net_$split_groups
+      set split [cell_driving [get_pins [lindex $names 0]]]
+      lappend new_cells $split
+      set input [get_pins $split/A]
+      set gap [expr {$gap - ([get_property [get_pins $split/X] arrival_max_rise] - [get_property $input arrival_max_rise])}]
+    }
+    set chain [delay_chain $input $gap $location clock_pad]
+    incr padding_cells [llength $chain]
+    lappend new_cells {*}$chain
+  }
+
+  # Clock muxes in shift
+  # In shift, clk_scan reaches each partition's rx_clk pin through the mux
+  # beside the pads about 2.8 ns before its clk_core pin through the whole
+  # clk_core tree, and the clk_link and clk_cfg trees without their divider
+  # flops, and the partitions' rx_clk and clk_link flops launch into
+  # synchronizers of the other clocks. A chain on the mux's clk_scan input,
+  # which only shift selects, brings each branch to the clk_core flops.
+  foreach mux $early_muxes {
+    lassign [[$block findInst $mux] getLocation] x y
+    set chain [delay_chain [get_pins $mux/A1] [expr {[dict get $shift_padding $mux] - $window / 2.0}] \
+      [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] scan_delay]
+    incr shift_cells [llength $chain]
+    lappend new_cells {*}$chain
+  }
+  puts "eco_clock: round $round, $split_groups groups split in all, $padding_cells padding cells and $shift_cells shift delay cells in all"
+
+  # Legalization
+  # Only this round's cells move, and in the first round the swapped ones.
+  set movable {}
+  foreach name [concat $new_cells [expr {$round == 1 ? $swapped : {}}]] {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $movable [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Reroute
+  # Every net of a new or swapped cell, which includes each net that lost a
+  # pin to one.
+  set nets {}
+  foreach name [dict keys $movable] {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
         dict set nets [$net getName] $net
       }
     }
   }
+  puts "eco_clock: round $round, [dict size $nets] nets routed again"
+  set violations [eco_reroute [dict values $nets] 5_4_clock_$round]
+  if {$violations > 0} {
+    write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
+    error "eco_clock: $violations routing violations left"
+  }
+  set database $::env(OBJECTS_DIR)/eco_clock_round[expr {$round + 1}].odb
+  write_db $database
 }
-puts "eco_clock: [dict size $nets] nets routed again"
-set violations [eco_reroute [dict values $nets] 5_4_clock]
+
+# Shift at the fast corner
+# The chains are sized at the slow corner, and the fast one must agree
+# within its limit.
+dict for {mux gap} [dict get $shift_gap fast] {
+  if {abs($gap) > $shift_limit_fast} {
+    write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
+    error [format "eco_clock: the flops behind %s and the clk_core flops %.3f ns apart in shift at the fast corner" $mux $gap]
+  }
+}
+puts [format "eco_clock: settled in round %d, %d sinks at slow %.3f to %.3f ns, %d cells added, %d s" \
+  $round [dict size $sinks] $earliest $latest [expr {$split_groups + $padding_cells + $shift_cells}] [expr {[clock seconds] - $stage_start}]]
+
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-if {$violations > 0} {
-  write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
-  error "eco_clock: $violations routing violations left"
-}
 write_db $::env(RESULTS_DIR)/5_4_clock.odb
