@@ -367,7 +367,8 @@ for {set round 1} {1} {incr round} {
     }
   }
   puts "eco_clock: round $round, [dict size $nets] nets routed again"
-  set violations [eco_reroute [dict values $nets] 5_4_clock_$round]
+  # Antennas are left to the reroute of eco.tcl, which follows.
+  set violations [eco_reroute [dict values $nets] 5_4_clock_$round 0]
   if {$violations > 0} {
     write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
     error "eco_clock: $violations routing violations left"

@@ -1,8 +1,9 @@
 # Incremental reroute for the ECO steps
 # Call global_route -start_incremental before the edits. The nets given lose
 # their wires, the changed nets are routed again globally and in detail,
-# and antennas are repaired. Returns the detailed router's violation count.
-proc eco_reroute {nets label} {
+# and antennas are repaired unless repair is 0. Returns the detailed
+# router's violation count.
+proc eco_reroute {nets label {repair 1}} {
   set block [ord::get_db_block]
   foreach net $nets {
     set wire [$net getWire]
@@ -54,11 +55,25 @@ proc eco_reroute {nets label} {
     }
   }
 
+  # Antennas
+  # Each round costs a detailed route of the whole chip (about 8 minutes), so
+  # the rounds stop as soon as one leaves as many violations as before. In
+  # the layout of commit cd0209b the tie net of a staging SRAM BIST pin kept
+  # its violation through every round.
   set antenna_rounds 0
-  while {[check_antennas] && $antenna_rounds < 3} {
+  set left [check_antennas]
+  while {$repair && $left && $antenna_rounds < 3} {
     repair_antennas
     detailed_route {*}$route_arguments
     incr antenna_rounds
+    set before $left
+    set left [check_antennas]
+    if {$left >= $before} {
+      break
+    }
+  }
+  if {$left} {
+    puts "$label: $left nets still break the antenna rule after $antenna_rounds rounds of repair"
   }
   return [drt::detailed_route_num_drvs]
 }
