@@ -299,7 +299,8 @@ step_done electrical
 # the setup margin gets a buffer behind the slowest stage of its worst path
 # instead, if that stage takes over 0.5 ns (an a221oi_1 there drove 107 fF
 # in 1.52 ns at the slow corner). The margin covers rerouted neighbours,
-# which cost that path 0.022 ns.
+# which cost that path 0.022 ns. A chip output is a port, not a pin, and its
+# pad is never buffered.
 set late {}
 dict for {corner by_mode} $before {
   dict for {mode result} $by_mode {
@@ -312,15 +313,20 @@ dict for {corner by_mode} $before {
 }
 set setup_cells 0
 dict for {endpoint slack} $late {
-  set path [lindex [find_timing_paths -path_delay max -to [get_pins $endpoint]] 0]
+  set target [get_pins -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_ports $endpoint]
+  }
+  set path [lindex [find_timing_paths -path_delay max -to $target] 0]
   set slowest ""
   set longest 0.5
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && [get_property $pin direction] eq "output"
+    if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"
         && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]
+        && ![string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
         && $arrival - $previous > $longest} {
       set slowest $pin
       set longest [expr {$arrival - $previous}]
