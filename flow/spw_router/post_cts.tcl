@@ -6,15 +6,6 @@
 set ::clock_tree_built 1
 read_sdc $::env(CHIP_SDC)
 
-# Clock wire RC
-# The platform's clock estimate has the resistance of Metal2. The routed
-# clock nets of run chip-route-7 ran 32% on Metal2, 38% on Metal3, 23% on
-# Metal4 and 7% on Metal5, and those over 200 um 18%, 36%, 32% and 14%.
-# With each layer's own values (Metal5 as fitted before global routing) the
-# long nets come to 1.31e-3 kOhm/um and 1.79e-4 pF/um, against the
-# platform's 2.49e-3 and 1.45e-4. The balancing below had put the
-# partitions' clock pins up to 0.94 ns later than they were routed.
-set_wire_rc -clock -resistance 1.31E-03 -capacitance 1.79E-04
 estimate_parasitics -placement
 
 # Dividers at the root
