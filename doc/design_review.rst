@@ -142,3 +142,77 @@ Findings
      - After a pad reset every entry is written invalid with correct check bits
        before the first lookup or scrub. Packets to invalid entries are spilled.
      - ``spw_router_tb +test=routing``: case 1 of ``tests/cases/routing.hex`` sends to logical address 40 before set-up, with SRAM models that power up random
+
+Findings on the chip layout
+---------------------------
+
+Reading the chip's constraints and the flat timing of release 1.0 against the
+receiver and the clock plan found three more faults (L1 to L3). Each is closed
+by a flow run and by a figure of ``scripts/flat_timing.sh`` or of the chip's
+sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - L1
+     - The chip timed ``Din`` against the wrong edge. The receiver captures
+       ``Din`` on the ``rx_clk`` edge that ``Din``'s own change forms, but the
+       constraints created the receive clock at the XOR and gave ``Din`` an
+       input delay from the edge before. The -0.334 ns hold at the partitions'
+       ``spw_din`` pins was the lead that the partition needs, read as a
+       violation, and flat timing credited the whole receive tree to the data.
+       Timed as the receiver works, ``Din`` reached the pin 0.11 ns ahead of its
+       edge at fast, where the partition assumes 1.0 ns.
+     - high
+     - Each receive clock is created on its ``spw_din`` and ``spw_sin`` ports,
+       and ``Din`` is timed against its own edge by a setup multicycle of 0 on
+       like edges, with the 9.04 ns spacing on unlike edges only. The tree stage
+       puts a delay chain between each XOR and its mux until that check has
+       0.25 ns to spare at slow and fast. The link partner asserts the DS-code
+       properties that the multicycle rests on.
+     - ``scripts/flat_timing.sh``: ``din_lead_pin``, ``din_flop_setup`` and
+       ``edge_spacing`` at slow, typical and fast; the chip's sign-off, slack
+       in functional mode. Run chip-route-8: lead 1.08 ns at fast, flop setup
+       +0.23 ns at fast, hold met in sign-off (closed)
+   * - L2
+     - Hold in shift missed inside the partitions by 0.889 ns at slow.
+       ``clk_scan`` reached each partition's ``rx_clk`` pin through the
+       receive-clock mux about 2.8 ns before it reached the flops behind the
+       ``clk_core`` pin, and a tester's capture pulse meets the same gap. Three
+       top paths also missed hold by 0.051 ns at fast in shift, because the
+       ECO stage repaired hold with functional constraints only.
+     - high
+     - A delay chain on ``clk_scan`` ahead of each receive-clock mux, and of
+       the ``clk_link`` and ``clk_cfg`` muxes, whose trees skip their divider
+       in shift, balances each partition's trees in shift
+       (``flow/spw_router/eco_clock.tcl``).
+       The ECO stage chooses shift hold cells in a session of the shift
+       constraints at all three corners and times them again after each round
+       (``flow/spw_router/eco.tcl``).
+     - ``scripts/flat_timing.sh``: hold in shift at slow, typical and fast;
+       the chip's sign-off, hold in shift. Run chip-route-8: sign-off hold in
+       shift met at every corner, flat -0.174 ns at slow and -0.189 ns at
+       fast at the receive-side synchronizers (open)
+   * - L3
+     - Flat skew at slow was 1.675 ns within ``clk_core`` and 0.901 ns from
+       ``clk_core`` to ``clk_link``. The routed clock balancing measured on
+       nets that its own edits had left without parasitics and did not
+       measure again after its reroute (a bank's leaf net went from 0.93 to
+       0.33 ns when rerouted), it timed the lockup latch ``scan_lockup_1`` on
+       its rising edge where the latch works on the falling one, and the tree
+       stage's estimates put the partition clock pins 0.13 to 0.46 ns later
+       than they were routed.
+     - medium
+     - The routed balancing extracts again after every reroute, pads until
+       the spread holds and counts each sink on its active edge. A clock wire
+       RC fitted to the routed layers at the tree stage made the estimates no
+       better (run chip-route-8) and was taken out again.
+     - ``scripts/flat_timing.sh``: skew in every domain and at crossing
+       endpoints, at slow, typical and fast. Run chip-route-8: ``clk_core``
+       0.792 ns at slow (open), crossings 0.439 ns at most

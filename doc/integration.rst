@@ -57,8 +57,9 @@ clocks start at divider flops in ``u_clk_rst_ctrl`` that ``clk_core`` clocks,
 so each of their rising edges is a ``clk_core`` rising edge. The receive clock
 of each link is recovered on the die as ``Din xor Sin``. Each clock passes a
 mux that selects ``clk_scan`` under ``test_mode``. The functional constraints
-define the divided clocks at their muxes and the receive clocks at the XOR
-gates. The clock root, the dividers and their muxes are fixed at the foot of
+define the divided clocks at their muxes and each receive clock on its link's
+``spw_din`` and ``spw_sin`` ports, so that the pads, the XOR and the mux lie in
+its path. The clock root, the dividers and their muxes are fixed at the foot of
 the centre column above the clock pads, and each link's XOR and mux in the
 strip between its partition and its pads.
 
@@ -85,7 +86,7 @@ strip between its partition and its pads.
      - 30.072 ns (one edge a bit at 66.5 Mb/s)
      - ``u_rx_clk_rec``\ *n*\ ``.u_xor`` of ``spw_din[n]`` and ``spw_sin[n]``,
        then ``u_rx_clk_rec``\ *n*\ ``.u_mux``
-     - ``u_rx_clk_rec``\ *n*\ ``.u_xor.u_cell/X``
+     - the ``spw_din[n]`` and ``spw_sin[n]`` ports
    * - ``clk_scan``
      - 40.0 ns (25 MHz), shift only
      - pad ``u_pad_clk_scan``, selected at the muxes under ``test_mode``
@@ -190,11 +191,11 @@ where a bit takes one ``clk_link`` period (15.036 ns).
    * - ``spw_din``, ``spw_sin``
      - each edge within 6 ns of its place in the bit, 2.0 ns of D-S skew
        included
-     - input delay of 0 to 6.0 ns on both edges of the link's receive clock,
-       from its mean arrival at the registers
-     - flat: setup +0.34 ns and hold +0.43 ns at slow; the chip's
-       hierarchical sign-off reads hold short at the partition's ``spw_din``
-       pins (see Open items)
+     - the receive clock's sources; ``Din`` is timed against the edge that
+       its own change forms (setup multicycle of 0 on like edges), and the
+       6 ns shrink the spacing of unlike edges to 9.04 ns
+     - run chip-route-8: lead at the partition pins 1.08 ns at fast and
+       2.56 ns at slow, hold met
    * - ``rst_n``
      - asynchronous
      - 7.518 ns to the synchronizers, no hold check
@@ -208,9 +209,16 @@ where a bit takes one ``clk_link`` period (15.036 ns).
      - an AND with ``test_mode`` ahead of each pad
      - \-
 
-Because each ``Din`` or ``Sin`` edge may lie 6 ns from its place, two edges of
-the receive clock can come 9.04 ns apart instead of 15.036 ns. The receive
-logic is timed against that spacing.
+The receiver captures ``Din`` on the edge that its own change forms. ``Din``
+must therefore reach the partition's ``spw_din`` pin ahead of that edge at its
+``rx_clk`` pin, by the partition's setup time plus 0.902 ns, which the
+partition's own constraints take as 1.0 ns. A delay chain between each XOR and
+its mux provides the lead. The 6 ns tolerance is carried as uncertainty between
+unlike edges of the receive clock, so that two edges can come 9.04 ns apart
+instead of 15.036 ns. The chip's sign-off holds the lead at the partition pins
+against the partition's view, and ``scripts/flat_timing.sh`` holds the lead at
+the partition pins, the setup slack at every ``Din`` flop and the edge spacing
+that the constraints apply, at slow, typical and fast.
 
 Test mode and scan
 ------------------
@@ -582,39 +590,38 @@ the registers, so they are read where the sign-off tool is installed.
 Open items
 ----------
 
-The chip is not signed off; its results here come from run chip-route-7 on
-the outline given above, recorded in the run records. These items are open,
-and those of sign-off and of the flat analysis are also listed in
+The chip is not signed off. The figures in this document come from run
+chip-route-7, except where run chip-route-8 is named, which was the first
+layout built with the link-input constraints described above. These items are
+open, and those of sign-off and of the flat analysis are also listed in
 ``signoff/pending``.
 
-* Hold at the four ``spw_din`` partition inputs in the chip's hierarchical
-  sign-off: -0.334 ns at slow, -0.247 ns at typical and -0.192 ns at fast. The
-  receive clock is created at the XOR beside the pads, so the pad's delay
-  counts on Din but not on the clock, and with the receive-clock registers
-  inside the partition view the budget counts from the clock's source. The
-  sign-off places a port budget at the mean arrival of the clock's registers
-  but leaves registers inside hardened blocks out of that mean, so this item
-  is listed as a fault of the tool. Flat timing of the same paths
-  (``scripts/flat_timing.sh``), with the registers in view, meets setup by
-  0.34 ns and hold by 0.43 ns at slow.
+* Run chip-route-8 raised every clock's insertion by about 1 ns, because the
+  tree stage's clock wire RC was changed (and has since been changed back),
+  and the link outputs then missed their 9.0 ns by up to 0.934 ns at slow
+  before the ECO stage. Its sign-off fails on that setup and on three slew
+  misses at slow, and its flat timing misses skew within ``clk_core``
+  (0.792 ns at slow), ``clk_scan`` skew and insertion in shift, hold in shift
+  at the partitions' receive-side synchronizers (-0.174 ns at slow) and func
+  hold at their ``clk_cfg`` status flops (-0.127 ns at fast). The link
+  inputs meet every figure in that run.
 * Three shift paths from ``u_rmap_target`` into ``u_switch.u_table`` and
-  ``u_pktmem`` miss hold by up to 0.051 ns at fast.
-* Flat skew at slow within ``clk_core`` is 1.675 ns and from ``clk_core`` to
-  ``clk_link`` 0.901 ns. Over the registers alone ``clk_core`` spans 0.63 ns;
-  the top lockup latch ``scan_lockup_1`` arrives 0.58 ns after the latest
-  flop, and the SRAM clock pins up to 0.84 ns earlier than their planned
-  0.4 ns. Every other skew, and every skew at fast, is within 0.7 ns.
-* Flat hold in shift is -0.889 ns at slow and -0.483 ns at fast, inside the
-  partitions from receive-clock flops to ``clk_core`` synchronizer stages:
-  clk_scan reaches the partitions' ``rx_clk`` pins through the receive-clock
-  muxes about 2.8 ns before the flops on their ``clk_core`` pins.
+  ``u_pktmem`` missed hold by up to 0.051 ns at fast in chip-route-7. The ECO
+  stage now repairs shift hold in a session of the shift constraints.
+* Flat skew at slow within ``clk_core`` was 1.675 ns and from ``clk_core`` to
+  ``clk_link`` 0.901 ns in chip-route-7, and flat hold in shift -0.889 ns at
+  slow, where ``clk_scan`` reached the partitions' ``rx_clk`` pins about
+  2.8 ns before the flops on their ``clk_core`` pins. The routed clock
+  balancing now measures again after every reroute, counts sinks on their
+  active edge and balances ``clk_scan`` at the partitions' clock pins.
 * The kit's recommended 7 um metal exit at the bond pads (Pad.fR) is not met
-  inside its own pad cells (634 markers, not counted by sign-off).
+  inside its own pad cells (634 markers in chip-route-7, not counted by
+  sign-off).
 * The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
   pads, where the kit's bond pad carries its pin. This is listed as a fault of
   the tool, and ``scripts/check_top_layer.tcl`` stands in.
 * No clock gates are used, so the transmit-buffer store is clocked every cycle.
 * Mutant 102 of the chip (the first stage of ``u_rmap_port0.u_sync_cfg``
-  stuck at 1) answers a command one ``clk_cfg`` cycle early after a
-  ``clk_cfg`` reset and is not yet caught by a bench.
+  stuck at 1) is caught by the unit bench of ``rmap_port0``
+  (``make bench-units``), which the sign-off's mutant count cannot include.
 * Scan capture under ``test_mode`` is neither timed nor simulated.

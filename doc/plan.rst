@@ -88,13 +88,19 @@ figure must stay within 0.7 ns at the slow and the fast corner. In shift,
 included, and a tester's capture pulse meets the same spread, so it is held
 to the same figure.
 
-The estimates at the clock tree stage differ from the routed wires by up to
-0.9 ns from branch to branch (run chip-route-6), so the top's trees are
-balanced twice. After the tree is built, delay cells bring the top's register
-trees and the partition pins to the partitions' flops and the SRAM pins to
-0.4 ns ahead of them. On the routed and extracted database, the ECO stage
-pads every group of sinks on one driver to within 0.15 ns of the latest sink
-of the three clocks (``flow/spw_router/eco_clock.tcl``).
+The top's trees are balanced twice. After the tree is built, delay cells bring
+the top's register trees and the partition pins to the partitions' flops and
+the SRAM pins to 0.4 ns ahead of them. Those estimates put the partition pins
+0.13 to 0.46 ns later than they were routed (run chip-route-7), and an estimate
+with the RC of the layers that the router gave the clock nets did no better
+(run chip-route-8). On the routed
+database the ECO stage extracts at slow and fast, pads every group of sinks
+on one driver, counted on its active edge, to within 0.15 ns of the latest
+sink of the three clocks, reroutes, and extracts again until nothing is left
+early (``flow/spw_router/eco_clock.tcl``). In the same rounds it balances
+``clk_scan`` in shift with a delay chain ahead of each partition's
+receive-clock mux and of the ``clk_link`` and ``clk_cfg`` muxes, whose trees
+skip their dividers in shift.
 
 ``rx_clk`` is asynchronous. Only three signals cross from it: the FIFO's Gray
 pointer, the activity flop (through ``sync_2ff`` into ``clk_core``) and the

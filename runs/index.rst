@@ -200,7 +200,7 @@ not measure it.
      - router 0; sign-off in ``runs/chip-route-7.rst``
      - die 3,037.44 x 2,926.56 um, 18,056 top cells placed
    * - release-1.0
-     - c9fcfa9 (clean clone, tag ``v1.0``)
+     - c9fcfa9 (clean clone)
      - ``make signoff`` from an empty build, then ``make release``: partition SIGNOFF PASS in both; chip SIGNOFF OPEN (whole run) and FAIL (``--release``) on routing and slack
      - same as chip-route-7: sign-off setup +0.187 (chip), +0.254 (partition)
      - 0
@@ -208,6 +208,16 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS 26 of 26 (chip)
      - same die; 122 min to every view from an empty build
+
+   * - chip-route-8
+     - 31bc826 to ad229af
+     - ``Din`` timed against its own edge, lead chain after each XOR, clock wire RC fitted at the tree stage, routed balancing in rounds with ``clk_scan`` chains, shift hold in its own ECO session; whole sign-off with ``--record``
+     - sign-off -0.934 (slow, link outputs); flat core -0.133, link -1.022 (slow)
+     - 6.599 (8 outputs)
+     - sign-off met in both modes at every corner; flat shift -0.174 (slow), -0.189 (fast), func -0.127 (fast)
+     - 0
+     - router 0; sign-off in ``runs/chip-route-8.rst``
+     - same die; insertion up by about 1 ns
 
 Records:
 
@@ -224,6 +234,9 @@ Records:
   floorplan to its whole sign-off, flat timing and IR drop across the levels.
 * ``chip-route-7.rst``: the chip on the 8.9 mm2 outline, the clock balancing
   and the ECO stage on the routed database, and its whole sign-off.
+* ``chip-route-8.rst``: the chip with the link inputs timed against their own
+  edge, the routed clock balancing in rounds and the shift hold repair, and a
+  tree-stage clock estimate that did not help.
 * ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with stage times and verdicts.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Commit: c9fcfa9, tagged ``v1.0``. The build started empty: a clean clone of
+Commit: c9fcfa9. The build started empty: a clean clone of
 that commit, with an empty HOME, on a machine with no earlier results. Eight
 threads a flow stage, six jobs a sign-off run.
 

@@ -12,8 +12,8 @@ configuration clocks divided by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-The chip as routed (`make -f flow/spw_router.mk chip-image`, run chip-route-7,
-flow of commit f4b1d6b): the four partitions in the lower two thirds, the eight
+The chip as routed (`make -f flow/spw_router.mk chip-image`, run chip-route-8,
+flow of commit ad229af): the four partitions in the lower two thirds, the eight
 packet-memory banks in two rows of facing pairs and the staging SRAM (turned)
 in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
@@ -21,13 +21,13 @@ kept north-east corner empty. The partition alone is in
 
 ## Release 1.0
 
-Release 1.0 is commit c9fcfa9, tagged `v1.0`. **The design is not signed
+Release 1.0 is commit c9fcfa9. **The design is not signed
 off**: the partition passes, and the chip's sign-off stays open on the items
 listed under "What is closed and what is open". From a clean clone of that
 commit, `make signoff` rebuilt both levels and every hand-off view in 122
 minutes and ended with the partition at SIGNOFF PASS and the chip at SIGNOFF
 OPEN (29 checks passed; open: routing, slack), and the project's own checks
-failing on flat timing only (the skew and shift-hold misses listed below), so
+failing on flat timing only (skew and shift hold, see `runs/release-1.0.rst`), so
 the target ended with `failed: own-checks`. The whole target took 4 h 26 min.
 `make release` gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the
 chip on the same two items, since a release takes no pending item. The
@@ -44,37 +44,38 @@ at d8b0fc2), and `signoff run signoff/spw_port.toml --release` passed the
 release bars on that layout at commit b59152a (30 checks, outline goal
 included). The chip `spw_router` is routed to GDS with seal ring and fill on
 the 8.9 mm2 outline, with the partitions' own GDS inside, and is not signed
-off. Its whole run (chip-route-7, GDS fill of 47b96b4, recorded in
-`runs/signoff.csv`) ends in SIGNOFF OPEN: 28 checks pass, DRC and LVS among
-them, and two stay open under `signoff/pending`, slack (hold at the four
-`spw_din` partition inputs and three shift paths at fast) and the routing
-top-layer item, which is listed as a fault of the tool. Flat timing, insertion, skew and Dout-Sout skew are measured
+off. Its whole run of release 1.0 (chip-route-7, GDS fill of 47b96b4) ended
+in SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and two stayed
+open under the pending items of that time, slack (hold at the four `spw_din`
+partition inputs, then listed as a fault of the tool, and three shift paths
+at fast) and the routing top-layer item. The whole run of chip-route-8, on
+the flow of commit ad229af, fails on slack and electrical (see below). Flat timing, insertion, skew and Dout-Sout skew are measured
 by `scripts/flat_timing.sh` on both levels' extracted netlists, IR drop across
 the levels by `scripts/check_ir.sh`, placed cells by `scripts/check_cells.tcl`
 and the top metals by `scripts/check_top_layer.tcl` (`make own-checks`). Runs
 are listed in `runs/index.rst`; the chip's last one is recorded in
-`runs/chip-route-7.rst`.
+`runs/chip-route-8.rst`.
 
-| Target | Limit | Partition (port-route-7) | Chip (chip-route-7) |
-| --- | --- | --- | --- |
-| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | +0.187 ns in sign-off; flat +0.216 (clk_core), +0.107 (clk_link), +0.420 (clk_cfg), +0.343 (rx_clk), recovery +0.168 |
-| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | sign-off -0.334 ns slow, -0.192 ns fast at the four `spw_din` partition inputs, -0.051 ns fast in shift (3 endpoints); flat func +0.100 slow, +0.002 fast; flat shift -0.889 slow, -0.483 fast |
-| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 4.64 (clk_core), 4.00 (clk_link), 3.96 (clk_cfg), 4.97 (clk_scan) ns at slow |
-| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 |
-| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) |
-| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 |
-| cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) |
-| SRAMs | 14 | 1 | 10 top, 14 in all |
-| transmit-buffer depth | 128 to 216 | 216 | \- |
-| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core set at 2,311.68 x 2,200.8 um, its rows 2,311.68 x 2,199.96 um (5,085,604 um2 in sign-off and `check_cells.tcl`, run release-1.0) |
-| utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | top 54.4% at the floorplan; placed 55.7%: north band 62.2%, centre column 38.4%, channels 0.7% |
-| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- |
-| line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) |
-| coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | 98.3% and 97.1% |
-| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open |
-| power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) |
-| scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass |
+| Target | Limit | Partition (port-route-7) | Chip (chip-route-7) | Chip (chip-route-8) |
+| --- | --- | --- | --- | --- |
+| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | +0.187 ns in sign-off; flat +0.216 (clk_core), +0.107 (clk_link), +0.420 (clk_cfg), +0.343 (rx_clk), recovery +0.168 | -0.934 ns in sign-off (link outputs); flat -0.133 (clk_core), -1.022 (clk_link), +0.356 (clk_cfg); `Din` against its own edge +1.70 at the partition pins |
+| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | sign-off -0.334 ns slow, -0.192 ns fast at the four `spw_din` partition inputs, -0.051 ns fast in shift (3 endpoints); flat func +0.100 slow, +0.002 fast; flat shift -0.889 slow, -0.483 fast | sign-off met in both modes at every corner (+0.134 slow, +0.047 fast in shift); flat func -0.011 slow, -0.127 fast; flat shift -0.174 slow, -0.189 fast |
+| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 4.64 (clk_core), 4.00 (clk_link), 3.96 (clk_cfg), 4.97 (clk_scan) ns at slow | 5.31 (clk_core), 5.09 (clk_link), 5.16 (clk_cfg), 5.39 (rx_clk), 6.32 (clk_scan) ns at slow |
+| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 | slow: 0.792 (clk_core), 0.612, 0.466, 0.347 (rx_clk), 1.423 (clk_scan) within; 0.372, 0.439 to clk_core. Fast: 0.529, 0.456, 0.490, 0.116, 0.722; 0.216, 0.278 |
+| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) | 0.192 ns slow (same edge), 0.605 ns rise against fall |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) | sign-off ir passes; 1.64% VDD, 1.35% VSS, 1.95% VDD in all (`check_ir.sh`) |
+| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | not finished when this was written |
+| cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) | same |
+| SRAMs | 14 | 1 | 10 top, 14 in all | same |
+| transmit-buffer depth | 128 to 216 | 216 | \- | \- |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core set at 2,311.68 x 2,200.8 um, its rows 2,311.68 x 2,199.96 um (5,085,604 um2 in sign-off and `check_cells.tcl`, run release-1.0) | same |
+| utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | top 54.4% at the floorplan; placed 55.7%: north band 62.2%, centre column 38.4%, channels 0.7% | same |
+| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- | \- |
+| line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) | 10.000 |
+| coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | 98.3% and 97.1% | passes (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open | not finished when this was written; 102 caught by `make bench-units` |
+| power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) | top 52.3 mW without the partitions (48.98 in chip-route-7); clock group 24.62 mW against 21.33 |
+| scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass | six chains, 14,663 bits, pass |
 
 ## RTL freeze
 
@@ -92,51 +93,79 @@ Python reference model and its cases, the full RTL at size, both benches with
 every run passing, the partition from RTL to GDS and hand-off views with
 SIGNOFF PASS, the chip outline within the 8.9 mm2 goal (held by
 `scripts/check_chip_floorplan.tcl` in CI), the chip's ECO stage on the routed
-database (clock balancing, then hold, setup, slew and capacitance), every slew
-and capacitance limit of the chip, flat setup and func hold at slow and fast,
-IR drop and placed cells across the levels, the hand-off views (`make views`),
-the integration notes (`doc/integration.rst`), and five of the six surviving
-mutants, proved equivalent by `make prove-mutants`.
+database, IR drop and placed cells across the levels, the hand-off views
+(`make views`), the integration notes (`doc/integration.rst`), five of the six
+surviving mutants, proved equivalent by `make prove-mutants`, and the sixth,
+102, caught by the unit bench of `rmap_port0` (`make bench-units`).
+
+Since release 1.0 the chip's constraints time the link inputs as the receiver
+works. Each receive clock is created on its `spw_din` and `spw_sin` ports, and
+`Din` is checked against the edge that its own change forms (a setup
+multicycle of 0 on like edges, proved from the DS code in `doc/plan.rst` and
+asserted by the link partner of both benches). The 6 ns input tolerance is
+carried as 5.996 ns of extra uncertainty between unlike edges of each receive
+clock, so that edges can come 9.04 ns apart. The chip's sign-off checks the
+lead at the partition pins against the partition's view, and
+`scripts/flat_timing.sh` checks the lead at the pins against the partition's
+1.0 ns, the setup slack at every `Din` flop and the edge spacing that the
+constraints apply. The former `tool:` row for hold at the `spw_din` pins is
+gone: on the layout of chip-route-7 the same paths read as a short lead
+(setup -0.56 ns at slow, -0.73 ns at fast), which a delay chain between each
+XOR and its mux now provides. The ECO stage repairs shift hold in a session of
+the shift constraints, and the routed clock balancing measures again on a
+fresh extraction after every reroute and balances `clk_scan` at the
+partitions' clock pins in shift.
+
+Run chip-route-8 built the chip with these changes (flow of commits 31bc826
+to ad229af, record in `runs/chip-route-8.rst`). Its sign-off meets hold in both modes at every corner,
+the `spw_din` inputs included, and the link inputs meet every new flat figure
+(lead at the partition pins 1.08 ns at fast against 1.0). The routed
+balancing took flat skew within `clk_core` from 1.675 to 0.792 ns at slow and
+flat shift hold from -0.889 to -0.174 ns. It also raised every clock's
+insertion by about 1 ns, for the reason given below, so the link outputs miss
+setup.
 
 Open:
 
-- The chip is not signed off: its whole run ends in SIGNOFF OPEN with the two
-  items below and the listed top-layer item.
-- Hold at the four `spw_din` partition inputs in the chip's hierarchical
-  sign-off (-0.334 ns slow, -0.247 ns typical, -0.192 ns fast), listed as a
-  fault of the tool (`tool:` in `signoff/pending`). The receive clock is
-  created at the XOR beside the pads, so the pad's delay counts on Din and not
-  on the clock. The sign-off sets a port's budget from the mean arrival of
-  the clock's registers but leaves out registers inside hardened blocks, and
-  every receive-clock register is inside a partition, so the input budget
-  counts from the clock's source. Flat timing of the same paths
-  meets setup by 0.34 ns and hold by 0.43 ns at slow; the delay cell that the
-  hierarchical check wants cost 0.34 ns of flat setup in run chip-route-6.
-- Three shift paths at the fast corner miss hold by up to 0.051 ns in the
-  hierarchical sign-off.
-- Flat skew at slow within clk_core is 1.675 ns and from clk_core to clk_link
-  0.901 ns, over 0.7: the registers span 0.63 ns, and the top lockup latch
-  and the SRAM clock pins fall outside (see `runs/chip-route-7.rst`). Every
-  skew at the fast corner is within 0.7 ns.
-- Flat hold in shift misses by 0.889 ns at slow inside the partitions, where
-  clk_scan reaches the receive-clock pins about 2.8 ns before the clk_core
-  pins; a delay on clk_scan ahead of the receive-clock muxes is the fix, not
-  yet made.
+- The chip is not signed off. In run chip-route-8 its whole run fails on
+  slack (the link outputs, -0.934 ns at slow) and electrical (three slew
+  misses at slow, 2.626 ns against 2.507), and keeps the top-layer row open
+  (drc, lvs, mutants, rtl, levels, goals, faults and record were still
+  running when this was written).
+- Clock insertion rose by about 1 ns in run chip-route-8, and the link
+  outputs reached the ECO stage up to 0.934 ns late at slow (`spw_dout[1]`).
+  The cause is the tree stage's clock wire RC, fitted to the layers that the
+  router used (attempt 1 of the estimate item): the partition pins kept their
+  0.3 ns error and the SRAM pins came out up to 0.56 ns later than the new
+  estimate, so the routed spread before balancing grew from 1.16 to 1.50 ns and
+  the balancing target moved from 4.11 to 5.17 ns. The setting was taken out
+  again after the run (d77a099), and that flow has not been run.
+- Flat timing of chip-route-8 (`signoff/pending`): skew within `clk_core`
+  0.792 ns at slow, `clk_scan` skew in shift 1.423 ns at slow and its
+  insertion 6.323 ns, shift hold -0.174 ns at slow and -0.189 ns at fast at the
+  partitions' receive-side synchronizers, func hold -0.127 ns at fast at the
+  partitions' `clk_cfg` status flops, and setup -1.022 ns (`clk_link`, the
+  link outputs) and -0.133 ns (`clk_core`) at slow.
 - The north band is at 62.2% placed against the 52% plan, since its nine
-  SRAMs alone fill 50.2% of it at the outline goal.
+  SRAMs alone fill 50.2% of it at the outline goal. No new floorplan was
+  needed, so it stays.
 - The recommended pad-exit rule (Pad.fR, 634 markers inside the kit's pad
-  cells, not counted by sign-off): a bond-pad offset with 7 um exit strips is
-  designed and was shown to clear the markers on a copy of the GDS, but is not
-  in the flow.
+  cells in run chip-route-7, not counted by sign-off): a bond-pad offset with
+  7 um exit strips was shown to clear the markers on a copy of the GDS, but is
+  not in `pad.tcl`.
 - The routing-layer item of the chip stays listed as `tool:`: the chip's 33
   ports are seen on TopMetal2, where the kit's bond pads carry their pins.
-  `scripts/check_top_layer.tcl` stands in and passes.
-- Mutant 102 of the chip (`u_rmap_port0.u_sync_cfg.stage1` stuck at 1) is not
-  equivalent and is not yet caught by a bench.
+  `scripts/check_top_layer.tcl` stands in.
+- Mutant 102 stays a survivor in the sign-off's own count. Its
+  `[[extra_bench]]` takes only benches of the chip top, and the chip's switch
+  writes port 0 at most once in five cycles, so only the unit bench reaches
+  it.
+- At a link reset the partner drops Din and Sin together, so that change of
+  Din forms no edge. The link is being reset then, and nothing is captured.
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
-- Release 1.0 (c9fcfa9) is therefore made from the best routed database, not
-  from a signed-off one: the chip's `--release` run fails on the routing and
-  slack items above.
+- Release 1.1 has not been made: it needs `make signoff` from a clean clone of
+  a commit whose chip run has only the top-layer row open, then `make
+  release`.
 
 ## Test command
 
@@ -145,16 +174,18 @@ make ci
 ```
 
 `.ci/run` installs what it needs and calls it. `make ci` runs, at both levels,
-`signoff run --only lock,design,bench` and `--only coverage,mutants`, the
+`signoff run --only lock,design,bench` and `--only coverage,mutants`, the unit
+bench of `rmap_port0` (`make bench-units`, four tests at three seeds), the
 reference model's self-checks and case regeneration, the four-state reset check
 (`scripts/xcheck_reset.sh`, from X, all-ones and all-zeros starts), the formal
 proofs of the surviving mutants (`make prove-mutants`), the partition flow
 through detailed placement with its floorplan check, the scan shift of its
 chain and `signoff run --early`, and the chip flow through placement with
 `scripts/check_chip_floorplan.tcl` and `signoff run --early` on its netlist.
-It ends with a line `ci: 8 passed, 0 failed`. Clean clones of commits f4b1d6b
-and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs, and of
-the release commit c9fcfa9 in 28 minutes, beside the release build.
+It ends with a line `ci: 9 passed, 0 failed`. Clean clones of commits f4b1d6b
+and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs, of
+the release commit c9fcfa9 in 28 minutes, beside the release build, and of
+7e1e81a in 32 minutes, beside the chip flow of run chip-route-8.
 
 Other targets: `make model` runs the two Murphi models (outside CI);
 `make -f flow/Makefile finish views` takes the partition to GDS and writes its
