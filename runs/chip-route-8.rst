@@ -4,7 +4,7 @@ Chip with the link inputs timed against their own edge, and the clock balancing 
 Runs: ``make -f flow/spw_router.mk chip-gds`` from synthesis on the partition
 of run port-route-7 (flow of commits 31bc826 to ad229af), then
 ``signoff run signoff/spw_router.toml -j 9 --record``,
-``signoff run signoff/spw_port.toml -j 3``, ``scripts/write_views.sh``,
+``signoff run signoff/spw_port.toml -j 3`` beside it, ``scripts/write_views.sh``,
 ``scripts/scan_shift.sh``, ``scripts/xcheck_reset.sh`` and ``make own-checks``.
 Eight threads a flow stage, six in the clock balancing. The build was the one
 of release 1.0 brought up to date by content, so the partition was not
@@ -233,11 +233,20 @@ Failing or open so far::
     FAIL  slack        fail output_setup/func/slow_1p08V_125C: -0.93359 ns (at least 0), u_port1/spw_dout to spw_dout[1]; 8 of 8 endpoints miss
     FAIL  electrical   fail slew/func/slow_1p08V_125C: 3 pins over; worst _14894_/A 2.626 ns (at most 2.507)
     OPEN  routing      fail top_layer: 33 nets above Metal5 [open: tool: ...]
+    ERROR lvs          error inside/spw_port: nothing shows that this macro is clean
+
+The LVS error is ours: the partition's whole run was started beside the chip's
+in the partition's default folder, which a run empties first, so the chip's
+LVS found no partition result. After the partition's run ended (SIGNOFF PASS,
+30 checks, record 16 of 16, the figures of release 1.0),
+``signoff run signoff/spw_router.toml --only lvs,levels`` in a folder of its
+own passed LVS 26 of 26 and levels.
 
 Passed: lock, design, size, structure, equiv, placement, crossings, antenna,
 bench, parasitics, corners, coverage, grid, constrained, gatesim, clocks, sdc,
-exceptions, power, macros and ir. DRC, LVS, mutants, rtl, levels, goals,
-faults and record were still running when this record was written.
+exceptions, power, macros, ir, rtl and mutants (30 of 30 and 17 of 20,
+survivors 101, 102 and 110). DRC, goals, faults and record were still running
+when this record was written.
 
 Clock power and cells
 ---------------------

@@ -64,7 +64,7 @@ are listed in `runs/index.rst`; the chip's last one is recorded in
 | skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 | slow: 0.792 (clk_core), 0.612, 0.466, 0.347 (rx_clk), 1.423 (clk_scan) within; 0.372, 0.439 to clk_core. Fast: 0.529, 0.456, 0.490, 0.116, 0.722; 0.216, 0.278 |
 | Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) | 0.192 ns slow (same edge), 0.605 ns rise against fall |
 | static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) | sign-off ir passes; 1.64% VDD, 1.35% VSS, 1.95% VDD in all (`check_ir.sh`) |
-| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | not finished when this was written |
+| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | LVS 26 of 26 (run alone after the partition); DRC not finished when this was written |
 | cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) | same |
 | SRAMs | 14 | 1 | 10 top, 14 in all | same |
 | transmit-buffer depth | 128 to 216 | 216 | \- | \- |
@@ -73,7 +73,7 @@ are listed in `runs/index.rst`; the chip's last one is recorded in
 | credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- | \- |
 | line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) | 10.000 |
 | coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | 98.3% and 97.1% | passes (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open | not finished when this was written; 102 caught by `make bench-units` |
+| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open | 30 and 17; survivors 101, 110 proved equivalent, 102 caught by `make bench-units` only |
 | power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) | top 52.3 mW without the partitions (48.98 in chip-route-7); clock group 24.62 mW against 21.33 |
 | scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass | six chains, 14,663 bits, pass |
 
@@ -129,9 +129,10 @@ Open:
 
 - The chip is not signed off. In run chip-route-8 its whole run fails on
   slack (the link outputs, -0.934 ns at slow) and electrical (three slew
-  misses at slow, 2.626 ns against 2.507), and keeps the top-layer row open
-  (drc, lvs, mutants, rtl, levels, goals, faults and record were still
-  running when this was written).
+  misses at slow, 2.626 ns against 2.507), and keeps the top-layer row open.
+  Its LVS errored because the partition's run, started beside it, had emptied
+  the partition's folder; run again alone afterwards, LVS passed 26 of 26.
+  DRC, goals, faults and record were still running when this was written.
 - Clock insertion rose by about 1 ns in run chip-route-8, and the link
   outputs reached the ECO stage up to 0.934 ns late at slow (`spw_dout[1]`).
   The cause is the tree stage's clock wire RC, fitted to the layers that the
@@ -185,7 +186,8 @@ chain and `signoff run --early`, and the chip flow through placement with
 It ends with a line `ci: 9 passed, 0 failed`. Clean clones of commits f4b1d6b
 and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs, of
 the release commit c9fcfa9 in 28 minutes, beside the release build, and of
-7e1e81a in 32 minutes, beside the chip flow of run chip-route-8.
+7e1e81a in 32 minutes, beside the chip flow of run chip-route-8, and of
+40835ab in 29 minutes, beside its sign-off.
 
 Other targets: `make model` runs the two Murphi models (outside CI);
 `make -f flow/Makefile finish views` takes the partition to GDS and writes its
