@@ -292,12 +292,32 @@ constraint trials of this change and took 16 optimization rounds against 7 in
 chip-route-7. The clock balancing and ECO stages each had to start again once
 (the antenna rounds and the port lookup above). Eight threads a stage.
 
+Check of the platform RC (run chip-route-9, stopped after the clock balancing)
+-----------------------------------------------------------------------------
+
+With the fitted clock RC taken out again (d77a099), the same build ran from
+the clock tree through the routed clock balancing while this run's sign-off
+was still in DRC. The tree stage came out as in chip-route-7 (partition flops
+at 4.890 ns, 13 register-tree and 38 SRAM delay cells, 139 hold buffers
+against 669), plus 26 lead cells. The clock tree took 7.2 min, global route
+5.7 min and detailed route 22.7 min (9 rounds, no antenna violation)::
+
+    eco_clock: round 1, 2903 sinks, arrival at slow 2.920 to 4.173 ns
+    eco_clock: round 1, 176 groups split in all, 546 padding cells and 26 shift delay cells in all
+    eco_clock: settled in round 3, 2903 sinks at slow 4.025 to 4.434 ns, 770 cells added, 1094 s
+
+The balancing target is back at 4.17 ns, 1 ns below chip-route-8's, with 770
+cells against 1,770. The ECO stage, the finish and the sign-off were not run
+on this layout, so its output timing is not known. The build now holds
+chip-route-9 up to the clock balancing and chip-route-8 from the ECO stage on.
+
 Open
 ----
 
 * The link outputs miss by 0.934 ns at slow, and flat timing adds -0.133 ns on
   ``clk_core``. Both follow from the later clocks of the tree stage's fitted
-  RC, which d77a099 takes out; that flow has not been run.
+  RC, which d77a099 takes out; that flow has been run only through the clock
+  balancing (chip-route-9 above).
 * Flat skew within ``clk_core`` (0.792 ns at slow), ``clk_scan`` skew in shift
   (1.423 ns at slow) and insertion (6.323 ns at slow), shift hold at the
   receive-side synchronizers (-0.174 ns at slow, -0.189 ns at fast) and func

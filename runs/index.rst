@@ -218,6 +218,15 @@ not measure it.
      - 0
      - router 0; sign-off in ``runs/chip-route-8.rst``
      - same die; insertion up by about 1 ns
+   * - chip-route-9
+     - d77a099
+     - clock tree to routed clock balancing only, platform clock RC again
+     - \-
+     - \-
+     - \-
+     - 0
+     - router 0, no antenna violation
+     - balancing target 4.17 ns, 770 cells (see ``runs/chip-route-8.rst``)
 
 Records:
 

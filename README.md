@@ -140,7 +140,10 @@ Open:
   0.3 ns error and the SRAM pins came out up to 0.56 ns later than the new
   estimate, so the routed spread before balancing grew from 1.16 to 1.50 ns and
   the balancing target moved from 4.11 to 5.17 ns. The setting was taken out
-  again after the run (d77a099), and that flow has not been run.
+  again after the run (d77a099). Run from the clock tree through the routed
+  balancing only (chip-route-9, in `runs/chip-route-8.rst`), that flow brought
+  the target back to 4.17 ns and settled at 4.025 to 4.434 ns with 770 cells
+  against 1,770; its ECO stage, finish and sign-off have not been run.
 - Flat timing of chip-route-8 (`signoff/pending`): skew within `clk_core`
   0.792 ns at slow, `clk_scan` skew in shift 1.423 ns at slow and its
   insertion 6.323 ns, shift hold -0.174 ns at slow and -0.189 ns at fast at the
