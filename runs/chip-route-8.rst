@@ -245,8 +245,12 @@ own passed LVS 26 of 26 and levels.
 Passed: lock, design, size, structure, equiv, placement, crossings, antenna,
 bench, parasitics, corners, coverage, grid, constrained, gatesim, clocks, sdc,
 exceptions, power, macros, ir, rtl and mutants (30 of 30 and 17 of 20,
-survivors 101, 102 and 110). DRC, goals, faults and record were still running
-when this record was written.
+survivors 101, 102 and 110). DRC, goals, faults and record had not ended
+after 2 h 40 min, when this record was written. Of the DRC decks that had
+ended, one reported 93 markers of TM2Fil.b (TopMetal2 filler to filler under
+3.0 um), all on a line at x = 2,629 to 2,632 um between y = 500 and 2,000 um,
+along the east edge of the core; chip-route-7 had none, and the cause was not
+looked into.
 
 Clock power and cells
 ---------------------

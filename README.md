@@ -64,7 +64,7 @@ are listed in `runs/index.rst`; the chip's last one is recorded in
 | skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 | slow: 0.792 (clk_core), 0.612, 0.466, 0.347 (rx_clk), 1.423 (clk_scan) within; 0.372, 0.439 to clk_core. Fast: 0.529, 0.456, 0.490, 0.116, 0.722; 0.216, 0.278 |
 | Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) | 0.192 ns slow (same edge), 0.605 ns rise against fall |
 | static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) | sign-off ir passes; 1.64% VDD, 1.35% VSS, 1.95% VDD in all (`check_ir.sh`) |
-| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | LVS 26 of 26 (run alone after the partition); DRC not finished when this was written |
+| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | LVS 26 of 26 (run alone after the partition); DRC not ended, 93 TM2Fil.b markers from one deck |
 | cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) | same |
 | SRAMs | 14 | 1 | 10 top, 14 in all | same |
 | transmit-buffer depth | 128 to 216 | 216 | \- | \- |
@@ -132,7 +132,9 @@ Open:
   misses at slow, 2.626 ns against 2.507), and keeps the top-layer row open.
   Its LVS errored because the partition's run, started beside it, had emptied
   the partition's folder; run again alone afterwards, LVS passed 26 of 26.
-  DRC, goals, faults and record were still running when this was written.
+  DRC, goals, faults and record had not ended after 2 h 40 min; one DRC deck
+  had reported 93 TopMetal2 fill spacing markers (TM2Fil.b) along the east
+  edge of the core, which chip-route-7 did not have.
 - Clock insertion rose by about 1 ns in run chip-route-8, and the link
   outputs reached the ECO stage up to 0.934 ns late at slow (`spw_dout[1]`).
   The cause is the tree stage's clock wire RC, fitted to the layers that the
