@@ -192,10 +192,30 @@ for name, number, square_size, cell_size in (("Metal1", 8, 3.5, 4.55), ("Metal2"
     top.shapes(fill_layer).insert(pieces)
     print(f"seal_fill: {name} fill with {pieces.count()} pieces between the wires")
 
-# The kit's own script fills both top metals.
+# The kit's own script fills both top metals outside the core. It keeps
+# its squares off the fill already there (the flow's density fill over the
+# core) but not 3 um away from it, and along the core's east edge 93 pairs
+# came 1.47 um apart (rule TM2Fil.b, run chip-route-8). The existing fill,
+# grown by the rules' 3.0 um, is therefore drawn on the no-fill layers for
+# the kit's script and taken away again after it.
 macros = pathlib.Path(os.environ["KLAYOUT_PATH"]) / "tech" / "macros"
-print("seal_fill: TopMetal fill")
+kept_clear = []
+for number in (126, 134):
+    no_fill = layer(number, 23)
+    if top.shapes(no_fill).size() != 0:
+        raise RuntimeError(f"layer {number}/23 already has shapes in the top cell")
+    existing = pya.Region(top.begin_shapes_rec(layer(number, 22)))
+    top.shapes(no_fill).insert(existing.sized(micron(3.0)))
+    kept_clear.append((number, existing.count()))
+print("seal_fill: TopMetal fill, clear of " + ", ".join(f"{count} squares on {number}/22" for number, count in kept_clear))
 pya.Macro(str(macros / "sg13g2_filler_TopMetal.lym")).run()
+for number, count in kept_clear:
+    top.shapes(layer(number, 23)).clear()
+    fill = pya.Region(top.begin_shapes_rec(layer(number, 22)))
+    close = fill.space_check(micron(3.0)).count()
+    if close:
+        raise RuntimeError(f"{close} pairs of fill on {number}/22 under 3.0 um apart")
+    print(f"seal_fill: {number}/22 has {fill.count()} squares, none under 3.0 um apart")
 
 layout.write(output)
 print(f"seal_fill: written {output}")
