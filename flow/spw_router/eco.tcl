@@ -275,19 +275,23 @@ step_done shift_hold_cells
 # repair_design leaves the SRAM pins alone. A buffer goes in front of each
 # input, and behind each output, that is over its limit.
 set electrical_cells 0
-foreach miss [electrical_misses] {
-  lassign $miss check name value limit slack
+proc buffer_pin {name} {
   set pin [get_pins $name]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [[sta::sta_to_db_pin $pin] getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-  incr electrical_cells
+  set index [incr ::electrical_cells]
   if {[get_property $pin direction] eq "input"} {
     insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location $location \
-      -buffer_name eco_drive_$electrical_cells -net_name eco_drive_net_$electrical_cells
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
   } else {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -location $location \
-      -buffer_name eco_drive_$electrical_cells -net_name eco_drive_net_$electrical_cells
+      -buffer_name eco_drive_$index -net_name eco_drive_net_$index
   }
+}
+foreach miss [electrical_misses] {
+  lassign $miss check name value limit slack
+  buffer_pin $name
   puts "eco: $check at $name ($value against $limit) buffered"
 }
 step_done electrical
@@ -509,6 +513,73 @@ step_done fill
 set after [corner_timing after $candidate]
 step_done timing_after
 
+# Slew and capacitance after the reroute
+# A new route next to a pin can push it over its limit, as at the staging
+# SRAM's neighbour u_pktmem.g_bank[3] A_DOUT[24] (65.05 fF against 64 after
+# the ECO of run chip-route-9). Such pins are buffered in turn and only the
+# new buffers and their nets are placed and routed again.
+source $::env(CHIP_DIR)/eco_route.tcl
+for {set round 1} {$round <= 2} {incr round} {
+  set names {}
+  foreach corner $corners {
+    foreach mode $modes {
+      foreach miss [dict get $after $corner $mode misses] {
+        lappend names [lindex $miss 1]
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  if {![llength $names]} {
+    break
+  }
+  remove_fillers
+  global_route -start_incremental
+  # insert_buffer appends a number to the name it is given, so the new
+  # buffers are found as the instances that were not there before.
+  set present {}
+  foreach inst [$block getInsts] {
+    dict set present [$inst getName] 1
+  }
+  foreach name $names {
+    buffer_pin $name
+    puts "eco: round $round after the reroute, $name buffered"
+  }
+  set buffers {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $present [$inst getName]]} {
+      lappend buffers $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  if {[llength $buffers] != [llength $names]} {
+    error "eco: [llength $buffers] new cells for [llength $names] pins"
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets {}
+  foreach inst $buffers {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set violations [eco_reroute [dict values $nets] 5_4_eco_electrical_$round]
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $candidate
+  set after [corner_timing after $candidate]
+  step_done electrical_after_$round
+}
+
 # Report
 set added 0
 foreach inst [$block getInsts] {
@@ -528,7 +599,13 @@ foreach corner $corners {
       set now [dict get $after $corner $mode $figure]
       append line [format " %8s -> %6s" [expr {$was > 1e20 ? "met" : [format %.3f $was]}] [expr {$now > 1e20 ? "met" : [format %.3f $now]}]]
       if {$now < 0} {
-        lappend misses "$figure $corner $mode [format %.3f $now]"
+        set pins {}
+        foreach miss [dict get $after $corner $mode misses] {
+          if {[lindex $miss 0] eq $figure} {
+            lappend pins [lindex $miss 1]
+          }
+        }
+        lappend misses "$figure $corner $mode [format %.3f $now][expr {[llength $pins] ? " at [join $pins { }]" : ""}]"
       }
     }
     puts $line
