@@ -88,6 +88,94 @@ foreach side {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # Bond pads
+# The pad cells' own metal at their outer edge is a 3 um bar, short of the
+# 7 um that metal should run straight out of a pad opening (Pad.fR). Each
+# bond pad is moved 7 um off its pad and the gap is bridged on Metal2 to
+# Metal5 only, so that the signal nets stay below TopMetal1. The bond pad's
+# via stack joins its top metals to the strip.
+# place_bondpad connects a bond pad to its pad's net, and puts the port pin
+# on it, only where the two abut, so the bond pads are placed against their
+# pads and moved afterwards.
 place_bondpad -bond $::env(IO_BONDPAD_NAME) u_pad_* -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
+
+set exit_length [expr {round(7.0 * $dbu)}]
+set tech [ord::get_db_tech]
+set exit_layers {}
+foreach name {Metal2 Metal3 Metal4 Metal5} {
+  lappend exit_layers [$tech findLayer $name]
+}
+foreach name $pads {
+  set bond [$block findInst IO_BOND_$name]
+  set net [[$bond findITerm pad] getNet]
+  if {$net eq "NULL"} {
+    error "bond pad of $name is on no net"
+  }
+
+  # Move out across the side
+  set pad_box [[$block findInst $name] getBBox]
+  set bond_box [$bond getBBox]
+  lassign [list [$bond_box xMin] [$bond_box yMin] [$bond_box xMax] [$bond_box yMax]] bond_x0 bond_y0 bond_x1 bond_y1
+  set shift {}
+  foreach low {xMin yMin} high {xMax yMax} {
+    if {[$bond_box $high] <= [$pad_box $low]} {
+      lappend shift [expr {-$exit_length}]
+    } elseif {[$bond_box $low] >= [$pad_box $high]} {
+      lappend shift $exit_length
+    } else {
+      lappend shift 0
+    }
+  }
+  lassign $shift dx dy
+  # place_bondpad leaves the bond pads FIRM, which odb will not move.
+  lassign [$bond getLocation] x y
+  set status [$bond getPlacementStatus]
+  $bond setPlacementStatus PLACED
+  $bond setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+  $bond setPlacementStatus $status
+
+  # Port pin
+  # A pin box cannot be moved in odb, so the pin is made again.
+  set moved 0
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set boxes {}
+      foreach box [$bpin getBoxes] {
+        if {[$box xMin] >= $bond_x0 && [$box yMin] >= $bond_y0 && [$box xMax] <= $bond_x1 && [$box yMax] <= $bond_y1} {
+          lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {![llength $boxes]} {
+        continue
+      }
+      set pin_status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach box $boxes {
+        lassign $box layer x0 y0 x1 y1
+        odb::dbBox_create $bpin $layer [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]
+      }
+      $bpin setPlacementStatus $pin_status
+      incr moved
+    }
+  }
+  if {$moved != 1} {
+    error "bond pad of $name carried $moved port pins"
+  }
+
+  # Exit strip
+  # Across the side the two boxes overlap by a negative amount, the gap.
+  set bond_box [$bond getBBox]
+  set strip {}
+  foreach low {xMin yMin} high {xMax yMax} {
+    set from [expr {max([$bond_box $low], [$pad_box $low])}]
+    set to [expr {min([$bond_box $high], [$pad_box $high])}]
+    lappend strip [expr {min($from, $to)}] [expr {max($from, $to)}]
+  }
+  lassign $strip x0 x1 y0 y1
+  set wire [odb::dbSWire_create $net ROUTED]
+  foreach layer $exit_layers {
+    odb::dbSBox_create $wire $layer $x0 $y0 $x1 $y1 NONE
+  }
+}
 
 remove_io_rows
