@@ -179,7 +179,8 @@ sign-off.
      - ``scripts/flat_timing.sh``: ``din_lead_pin``, ``din_flop_setup`` and
        ``edge_spacing`` at slow, typical and fast; the chip's sign-off, slack
        in functional mode. Run chip-route-8: lead 1.08 ns at fast, flop setup
-       +0.23 ns at fast, hold met in sign-off (closed)
+       +0.23 ns at fast, hold met in sign-off. Run chip-route-9: lead
+       1.09 ns, flop setup +0.24 ns, sign-off met (closed)
    * - L2
      - Hold in shift missed inside the partitions by 0.889 ns at slow.
        ``clk_scan`` reached each partition's ``rx_clk`` pin through the
@@ -198,7 +199,8 @@ sign-off.
      - ``scripts/flat_timing.sh``: hold in shift at slow, typical and fast;
        the chip's sign-off, hold in shift. Run chip-route-8: sign-off hold in
        shift met at every corner, flat -0.174 ns at slow and -0.189 ns at
-       fast at the receive-side synchronizers (open)
+       fast at the receive-side synchronizers. Run chip-route-9: sign-off
+       met, flat +0.090 ns at slow and -0.032 ns at fast (open)
    * - L3
      - Flat skew at slow was 1.675 ns within ``clk_core`` and 0.901 ns from
        ``clk_core`` to ``clk_link``. The routed clock balancing measured on
@@ -215,4 +217,6 @@ sign-off.
        better (run chip-route-8) and was taken out again.
      - ``scripts/flat_timing.sh``: skew in every domain and at crossing
        endpoints, at slow, typical and fast. Run chip-route-8: ``clk_core``
-       0.792 ns at slow (open), crossings 0.439 ns at most
+       0.792 ns at slow, crossings 0.439 ns at most. Run chip-route-9:
+       ``clk_core`` 0.712 ns and ``clk_scan`` 1.160 ns at slow (open),
+       crossings 0.372 ns at most

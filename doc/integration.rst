@@ -591,20 +591,21 @@ Open items
 ----------
 
 The chip is not signed off. The figures in this document come from run
-chip-route-7, except where run chip-route-8 is named, which was the first
-layout built with the link-input constraints described above. These items are
-open, and those of sign-off and of the flat analysis are also listed in
-``signoff/pending``.
+chip-route-7, except where runs chip-route-8 or chip-route-9 are named; both
+were built with the link-input constraints described above, and chip-route-9
+is the latest. These items are open, and those of sign-off and of the flat
+analysis are also listed in ``signoff/pending``.
 
-* Run chip-route-8 raised every clock's insertion by about 1 ns, because the
-  tree stage's clock wire RC was changed (and has since been changed back),
-  and the link outputs then missed their 9.0 ns by up to 0.934 ns at slow
-  before the ECO stage. Its sign-off fails on that setup and on three slew
-  misses at slow, and its flat timing misses skew within ``clk_core``
-  (0.792 ns at slow), ``clk_scan`` skew and insertion in shift, hold in shift
-  at the partitions' receive-side synchronizers (-0.174 ns at slow) and func
-  hold at their ``clk_cfg`` status flops (-0.127 ns at fast). The link
-  inputs meet every figure in that run.
+* In chip-route-9 the chip's sign-off meets slack, electrical and hold at
+  every corner in both modes, and flat timing meets setup everywhere. Flat
+  timing still misses skew within ``clk_core`` (0.712 ns at slow) and within
+  ``clk_scan`` in shift (1.160 ns at slow), hold in shift at the partitions'
+  receive-side synchronizers (-0.032 ns at fast) and func hold at
+  ``u_port3/sw_tx_free[3]`` (-0.007 ns at fast). Both hold misses lie inside a
+  partition between two of its clock pins, so an integrator who drives the
+  partition from another clock tree must keep its ``clk_core`` and ``rx_clk``
+  pins (shift) and ``clk_link`` and ``clk_core`` pins (func) closer than this
+  chip does at fast.
 * Three shift paths from ``u_rmap_target`` into ``u_switch.u_table`` and
   ``u_pktmem`` missed hold by up to 0.051 ns at fast in chip-route-7. The ECO
   stage now repairs shift hold in a session of the shift constraints.
@@ -614,9 +615,11 @@ open, and those of sign-off and of the flat analysis are also listed in
   2.8 ns before the flops on their ``clk_core`` pins. The routed clock
   balancing now measures again after every reroute, counts sinks on their
   active edge and balances ``clk_scan`` at the partitions' clock pins.
-* The kit's recommended 7 um metal exit at the bond pads (Pad.fR) is not met
-  inside its own pad cells (634 markers in chip-route-7, not counted by
-  sign-off).
+* The kit's recommended 7 um metal exit at the bond pads (Pad.fR) was not met
+  inside its own pad cells (634 markers in chip-route-7 and chip-route-9, not
+  counted by sign-off). The pad ring now moves each bond pad 7 um out and
+  bridges the gap on Metal2 to Metal5, which cleared them on the pad ring
+  drawn from the chip's floorplan; no whole chip run has used it yet.
 * The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
   pads, where the kit's bond pad carries its pin. This is listed as a fault of
   the tool, and ``scripts/check_top_layer.tcl`` stands in.
