@@ -219,14 +219,14 @@ not measure it.
      - router 0; sign-off in ``runs/chip-route-8.rst``
      - same die; insertion up by about 1 ns
    * - chip-route-9
-     - d77a099
-     - clock tree to routed clock balancing only, platform clock RC again
-     - \-
-     - \-
-     - \-
+     - d77a099 to 2fe1634
+     - platform clock RC again from the clock tree on, second electrical round in the ECO, TopMetal fill clear of the density fill; whole sign-off with ``--record``
+     - sign-off core +0.372, link +0.090, cfg +0.437, rx +0.243 (fast); flat link +0.012, core +0.252 (slow)
      - 0
-     - router 0, no antenna violation
-     - balancing target 4.17 ns, 770 cells (see ``runs/chip-route-8.rst``)
+     - sign-off met in both modes at every corner (+0.042 fast); flat shift -0.032 (fast), func -0.007 (fast)
+     - 0
+     - router 0; sign-off SIGNOFF OPEN (top-layer row only): DRC 3 of 3, LVS 26 of 26
+     - same die; balancing 770 cells, clock group 21.5 mW
 
 Records:
 
@@ -246,6 +246,8 @@ Records:
 * ``chip-route-8.rst``: the chip with the link inputs timed against their own
   edge, the routed clock balancing in rounds and the shift hold repair, and a
   tree-stage clock estimate that did not help.
+* ``chip-route-9.rst``: the chip on the platform clock RC again, the ECO's
+  second electrical round and the TopMetal fill fix, to its whole sign-off.
 * ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with stage times and verdicts.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,

@@ -12,8 +12,9 @@ configuration clocks divided by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-The chip as routed (`make -f flow/spw_router.mk chip-image`, run chip-route-8,
-flow of commit ad229af): the four partitions in the lower two thirds, the eight
+The chip as routed (written by `flow/spw_router/image.tcl` as in `make -f
+flow/spw_router.mk chip-image`, run chip-route-9, flow of commits d77a099 to
+2fe1634): the four partitions in the lower two thirds, the eight
 packet-memory banks in two rows of facing pairs and the staging SRAM (turned)
 in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
@@ -31,10 +32,8 @@ failing on flat timing only (skew and shift hold, see `runs/release-1.0.rst`), s
 the target ended with `failed: own-checks`. The whole target took 4 h 26 min.
 `make release` gave SIGNOFF PASS for the partition and SIGNOFF FAIL for the
 chip on the same two items, since a release takes no pending item. The
-figures of these runs are the same as in runs port-route-7 and chip-route-7,
-on which the table below rests, except two that the table now gives from this
-run (the partition's branch coverage and the chip's core rows). The run is
-recorded in `runs/release-1.0.rst`.
+figures of these runs are the same as in runs port-route-7 and chip-route-7.
+The run is recorded in `runs/release-1.0.rst`.
 
 ## Targets and measured results
 
@@ -48,33 +47,33 @@ off. Its whole run of release 1.0 (chip-route-7, GDS fill of 47b96b4) ended
 in SIGNOFF OPEN: 28 checks passed, DRC and LVS among them, and two stayed
 open under the pending items of that time, slack (hold at the four `spw_din`
 partition inputs, then listed as a fault of the tool, and three shift paths
-at fast) and the routing top-layer item. The whole run of chip-route-8, on
-the flow of commit ad229af, fails on slack and electrical (see below). Flat timing, insertion, skew and Dout-Sout skew are measured
+at fast) and the routing top-layer item. The whole run of chip-route-9, on
+the flow of commits d77a099 to 2fe1634, ended in SIGNOFF OPEN with the routing top-layer row alone open (29 checks passed, DRC and LVS among them). Flat timing, insertion, skew and Dout-Sout skew are measured
 by `scripts/flat_timing.sh` on both levels' extracted netlists, IR drop across
 the levels by `scripts/check_ir.sh`, placed cells by `scripts/check_cells.tcl`
 and the top metals by `scripts/check_top_layer.tcl` (`make own-checks`). Runs
 are listed in `runs/index.rst`; the chip's last one is recorded in
-`runs/chip-route-8.rst`.
+`runs/chip-route-9.rst`.
 
-| Target | Limit | Partition (port-route-7) | Chip (chip-route-7) | Chip (chip-route-8) |
+| Target | Limit | Partition (port-route-7) | Chip (chip-route-8) | Chip (chip-route-9) |
 | --- | --- | --- | --- | --- |
-| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | +0.187 ns in sign-off; flat +0.216 (clk_core), +0.107 (clk_link), +0.420 (clk_cfg), +0.343 (rx_clk), recovery +0.168 | -0.934 ns in sign-off (link outputs); flat -0.133 (clk_core), -1.022 (clk_link), +0.356 (clk_cfg); `Din` against its own edge +1.70 at the partition pins |
-| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | sign-off -0.334 ns slow, -0.192 ns fast at the four `spw_din` partition inputs, -0.051 ns fast in shift (3 endpoints); flat func +0.100 slow, +0.002 fast; flat shift -0.889 slow, -0.483 fast | sign-off met in both modes at every corner (+0.134 slow, +0.047 fast in shift); flat func -0.011 slow, -0.127 fast; flat shift -0.174 slow, -0.189 fast |
-| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 4.64 (clk_core), 4.00 (clk_link), 3.96 (clk_cfg), 4.97 (clk_scan) ns at slow | 5.31 (clk_core), 5.09 (clk_link), 5.16 (clk_cfg), 5.39 (rx_clk), 6.32 (clk_scan) ns at slow |
-| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 1.675 (clk_core; 0.63 over the registers alone), 0.602, 0.272 within; 0.901 (clk_link), 0.245 (clk_cfg) to clk_core. Fast: 0.590, 0.467, 0.274; 0.437, 0.188 | slow: 0.792 (clk_core), 0.612, 0.466, 0.347 (rx_clk), 1.423 (clk_scan) within; 0.372, 0.439 to clk_core. Fast: 0.529, 0.456, 0.490, 0.116, 0.722; 0.216, 0.278 |
-| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.195 ns slow, 0.060 ns fast (same edge) | 0.192 ns slow (same edge), 0.605 ns rise against fall |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; chip grid 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) | sign-off ir passes; 1.64% VDD, 1.35% VSS, 1.95% VDD in all (`check_ir.sh`) |
-| DRC and LVS | clean | clean | clean: DRC 3 of 3 (the 634 recommended pad-exit markers inside the kit's pad cells are not counted), LVS 26 of 26 | LVS 26 of 26 (run alone after the partition); DRC not ended, 93 TM2Fil.b markers from one deck |
+| setup, slow corner with 5% OCV | 0 ns | +0.254 ns (output to `spw_dout`), recovery +0.351 | -0.934 ns in sign-off (link outputs); flat -0.133 (clk_core), -1.022 (clk_link), +0.356 (clk_cfg); `Din` against its own edge +1.70 at the partition pins | sign-off +0.090 ns (link outputs); flat +0.252 (clk_core), +0.012 (clk_link), +0.337 (clk_cfg); `Din` lead at the partition pins 1.20 ns at fast in sign-off, 1.09 ns flat |
+| hold, slow and fast | 0 ns | +0.410 and +0.130 ns | sign-off met in both modes at every corner (+0.134 slow, +0.047 fast in shift); flat func -0.011 slow, -0.127 fast; flat shift -0.174 slow, -0.189 fast | sign-off met in both modes at every corner (+0.157 slow, +0.042 fast in shift; +0.042 fast in func); flat func +0.089 slow, -0.007 fast; flat shift +0.090 slow, -0.032 fast |
+| clock insertion from the pad, flat | 6.0 ns | 1.43 ns mean at slow, from its clock pins | 5.31 (clk_core), 5.09 (clk_link), 5.16 (clk_cfg), 5.39 (rx_clk), 6.32 (clk_scan) ns at slow | 4.18 (clk_core), 4.03 (clk_link), 3.94 (clk_cfg), 5.62 (rx_clk), 5.19 (clk_scan) ns at slow |
+| skew within a domain and at crossing endpoints, flat | 0.7 ns | port registers within 0.125 ns of the mean at slow | slow: 0.792 (clk_core), 0.612, 0.466, 0.347 (rx_clk), 1.423 (clk_scan) within; 0.372, 0.439 to clk_core. Fast: 0.529, 0.456, 0.490, 0.116, 0.722; 0.216, 0.278 | slow: 0.712 (clk_core), 0.552, 0.247, 0.366 (rx_clk), 1.160 (clk_scan) within; 0.327, 0.372 to clk_core. Fast: 0.494, 0.437, 0.299, 0.125, 0.574; 0.196, 0.226 |
+| Dout-Sout skew at the pads, flat | 1.0 ns | \- | 0.192 ns slow (same edge), 0.605 ns rise against fall | 0.192 ns slow (same edge), 0.605 ns rise against fall |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | 0.14% (sign-off) | sign-off ir passes; 1.64% VDD, 1.35% VSS, 1.95% VDD in all (`check_ir.sh`) | sign-off ir passes; 1.64% VDD, 1.34% VSS, 1.94% VDD in all (`check_ir.sh`) |
+| DRC and LVS | clean | clean | LVS 26 of 26 (run alone after the partition); DRC not ended, 93 TM2Fil.b markers from one deck | clean: DRC 3 of 3 (the 634 recommended pad-exit markers are not counted), LVS 26 of 26 |
 | cells as placed | about 79,000 | 15,406 | 18,056 top; 4 x 15,406 + 18,056 = 79,680 (`check_cells.tcl`) | same |
 | SRAMs | 14 | 1 | 10 top, 14 in all | same |
 | transmit-buffer depth | 128 to 216 | 216 | \- | \- |
-| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core set at 2,311.68 x 2,200.8 um, its rows 2,311.68 x 2,199.96 um (5,085,604 um2 in sign-off and `check_cells.tcl`, run release-1.0) | same |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 948.48 x 691.74 um (656,100 um2), core fixed at 941.76 x 684.18 um | 3,037.44 x 2,926.56 um (8,889,250 um2), core set at 2,311.68 x 2,200.8 um, its rows 2,311.68 x 2,199.96 um (5,085,604 um2 in sign-off and `check_cells.tcl`) | same |
 | utilization | 54% partitions, 52% top regions | 55.4% at the floorplan, 57.9% placed | top 54.4% at the floorplan; placed 55.7%: north band 62.2%, centre column 38.4%, channels 0.7% | same |
 | credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | \- | \- |
-| line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) | 10.000 |
-| coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | 98.3% and 97.1% | passes (sign-off coverage) |
-| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 open | 30 and 17; survivors 101, 110 proved equivalent, 102 caught by `make bench-units` only |
-| power on the workload, typical | \- | 28.89 mW | 164.5 mW (sign-off, partitions at their own 28.89 mW) | top 52.3 mW without the partitions (48.98 in chip-route-7); clock group 24.62 mW against 21.33 |
+| line use, all links both ways | 10.0 cycles a character | \- | 10.000 (`spw_router_tb +test=workload`) | same RTL; sign-off bench passes (16 of 16) |
+| coverage, lines and branches | 90% | 98.8% and 97.3% (run release-1.0) | passes (sign-off coverage) | passes (sign-off coverage) |
+| mutants caught | 26 of 30, 14 of 20 | 29 and 18; survivors 13, 90, 106 proved equivalent | 30 and 17; survivors 101, 110 proved equivalent, 102 caught by `make bench-units` only | 30 and 17; survivors 101, 110 proved equivalent, 102 caught by `make bench-units` only |
+| power on the workload, typical | \- | 28.89 mW | top 52.3 mW without the partitions (48.98 in chip-route-7); clock group 24.62 mW against 21.33 | top 49.2 mW without the partitions; clock group 21.5 mW |
 | scan shift, every chain | passes | 2,866 bits after 2,706 shifts | six chains, 14,663 bits, pass | six chains, 14,663 bits, pass |
 
 ## RTL freeze
@@ -117,51 +116,43 @@ fresh extraction after every reroute and balances `clk_scan` at the
 partitions' clock pins in shift.
 
 Run chip-route-8 built the chip with these changes (flow of commits 31bc826
-to ad229af, record in `runs/chip-route-8.rst`). Its sign-off meets hold in both modes at every corner,
-the `spw_din` inputs included, and the link inputs meet every new flat figure
-(lead at the partition pins 1.08 ns at fast against 1.0). The routed
-balancing took flat skew within `clk_core` from 1.675 to 0.792 ns at slow and
-flat shift hold from -0.889 to -0.174 ns. It also raised every clock's
-insertion by about 1 ns, for the reason given below, so the link outputs miss
-setup.
+to ad229af, record in `runs/chip-route-8.rst`). Its sign-off met hold in both
+modes at every corner, but a clock wire RC fitted at the tree stage raised
+every clock's insertion by about 1 ns, and the link outputs missed setup by
+0.934 ns. Run chip-route-9 (flow of d77a099 to 2fe1634, record in
+`runs/chip-route-9.rst`) went back to the platform's clock RC, buffers slew
+and capacitance misses that the ECO's own reroute leaves, and keeps the kit's
+TopMetal fill 3 um clear of the flow's density fill (the 93 TM2Fil.b markers
+of chip-route-8). Its whole sign-off (`signoff run signoff/spw_router.toml -j 14 --record`, 97 minutes) ended in SIGNOFF OPEN with 29 checks passed, DRC and LVS among them, and only the routing top-layer row open. Slack, electrical and
+hold meet at every corner in both modes. Flat setup meets everywhere, and the
+flat clock figures came down to 0.712 ns of skew within `clk_core` and 1.160 ns
+within `clk_scan` in shift at slow, with insertion at most 5.62 ns.
 
 Open:
 
-- The chip is not signed off. In run chip-route-8 its whole run fails on
-  slack (the link outputs, -0.934 ns at slow) and electrical (three slew
-  misses at slow, 2.626 ns against 2.507), and keeps the top-layer row open.
-  Its LVS errored because the partition's run, started beside it, had emptied
-  the partition's folder; run again alone afterwards, LVS passed 26 of 26.
-  DRC, goals, faults and record had not ended after 2 h 40 min; one DRC deck
-  had reported 93 TopMetal2 fill spacing markers (TM2Fil.b) along the east
-  edge of the core, which chip-route-7 did not have.
-- Clock insertion rose by about 1 ns in run chip-route-8, and the link
-  outputs reached the ECO stage up to 0.934 ns late at slow (`spw_dout[1]`).
-  The cause is the tree stage's clock wire RC, fitted to the layers that the
-  router used (attempt 1 of the estimate item): the partition pins kept their
-  0.3 ns error and the SRAM pins came out up to 0.56 ns later than the new
-  estimate, so the routed spread before balancing grew from 1.16 to 1.50 ns and
-  the balancing target moved from 4.11 to 5.17 ns. The setting was taken out
-  again after the run (d77a099). Run from the clock tree through the routed
-  balancing only (chip-route-9, in `runs/chip-route-8.rst`), that flow brought
-  the target back to 4.17 ns and settled at 4.025 to 4.434 ns with 770 cells
-  against 1,770; its ECO stage, finish and sign-off have not been run.
-- Flat timing of chip-route-8 (`signoff/pending`): skew within `clk_core`
-  0.792 ns at slow, `clk_scan` skew in shift 1.423 ns at slow and its
-  insertion 6.323 ns, shift hold -0.174 ns at slow and -0.189 ns at fast at the
-  partitions' receive-side synchronizers, func hold -0.127 ns at fast at the
-  partitions' `clk_cfg` status flops, and setup -1.022 ns (`clk_link`, the
-  link outputs) and -0.133 ns (`clk_core`) at slow.
+- The chip is not signed off. Its sign-off stays open on the top-layer row alone (chip-route-9), and the project's flat timing misses the figures below.
+- Flat timing of chip-route-9 (`signoff/pending`): skew within `clk_core`
+  0.712 ns at slow, `clk_scan` skew in shift 1.160 ns at slow and 0.733 ns
+  typical, shift hold -0.032 ns at fast at the partitions' receive-side
+  synchronizers, and func hold -0.007 ns at fast at `u_port3/sw_tx_free[3]`.
+  Both hold misses are zero-logic or two-gate paths inside a partition between
+  two of its clock pins, which the chip drives 0.28 ns (shift, clk_core to
+  rx_clk) and 0.39 ns (func, clk_link to clk_core) apart at fast.
+- The tree stage's estimate still misses the routed arrivals: the routed
+  balancing of chip-route-9 started from 2.920 to 4.173 ns at slow and added
+  770 cells. One attempt (a clock wire RC fitted to the routed layers) made it
+  worse and was taken out.
+- The pad ring now moves each bond pad 7 um off its pad and bridges the gap on
+  Metal2 to Metal5 (f016085), which cleared the 634 recommended pad-exit
+  markers (Pad.fR) on the pad ring drawn from the chip's floorplan. No whole
+  chip run has used it yet; chip-route-9 still has the markers.
 - The north band is at 62.2% placed against the 52% plan, since its nine
   SRAMs alone fill 50.2% of it at the outline goal. No new floorplan was
   needed, so it stays.
-- The recommended pad-exit rule (Pad.fR, 634 markers inside the kit's pad
-  cells in run chip-route-7, not counted by sign-off): a bond-pad offset with
-  7 um exit strips was shown to clear the markers on a copy of the GDS, but is
-  not in `pad.tcl`.
 - The routing-layer item of the chip stays listed as `tool:`: the chip's 33
   ports are seen on TopMetal2, where the kit's bond pads carry their pins.
-  `scripts/check_top_layer.tcl` stands in.
+  `scripts/check_top_layer.tcl` stands in. Tried again on chip-route-9 with
+  signoff 1.6d, with the same result.
 - Mutant 102 stays a survivor in the sign-off's own count. Its
   `[[extra_bench]]` takes only benches of the chip top, and the chip's switch
   writes port 0 at most once in five cycles, so only the unit bench reaches
@@ -170,8 +161,8 @@ Open:
   Din forms no edge. The link is being reset then, and nothing is captured.
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
 - Release 1.1 has not been made: it needs `make signoff` from a clean clone of
-  a commit whose chip run has only the top-layer row open, then `make
-  release`.
+  the final commit, then `make release`. The build folder's stage stamps hash
+  absolute paths, so a build serves only the checkout that made it.
 
 ## Test command
 
@@ -190,9 +181,10 @@ chain and `signoff run --early`, and the chip flow through placement with
 `scripts/check_chip_floorplan.tcl` and `signoff run --early` on its netlist.
 It ends with a line `ci: 9 passed, 0 failed`. Clean clones of commits f4b1d6b
 and 47b96b4 ran it green in 17 and 19 minutes, beside the chip's runs, of
-the release commit c9fcfa9 in 28 minutes, beside the release build, and of
-7e1e81a in 32 minutes, beside the chip flow of run chip-route-8, and of
-40835ab in 29 minutes, beside its sign-off.
+the release commit c9fcfa9 in 28 minutes, beside the release build, of
+7e1e81a in 32 minutes, beside the chip flow of run chip-route-8, of 40835ab
+in 29 minutes, beside its sign-off, and of f016085 in 27 minutes, beside the
+ECO stage of run chip-route-9.
 
 Other targets: `make model` runs the two Murphi models (outside CI);
 `make -f flow/Makefile finish views` takes the partition to GDS and writes its
@@ -247,8 +239,9 @@ The netlists are written again from the final databases, because the flow's
 networks. Read with that file, the partition's SPEF names its 45 diodes as
 unknown instances, and two drivers lose the path to a load behind a diode.
 Note also three points about the views themselves. The chip's 33 port nets
-have no wire, since port, pad pin and bond pad overlap, so they have no
-`*D_NET`, which the check accepts for ports only. The
+have no wire up to run chip-route-9, since port, pad pin and bond pad overlap,
+so they have no `*D_NET`, which the check accepts for ports only. The pad ring
+of f016085 gives each of them a strip from its bond pad to its pad. The
 partition Liberty lists VDD and VSS as inputs without load or arcs. The SDC
 files source `/opt/signoff/sdc.tcl` and read only where the sign-off is
 installed.
