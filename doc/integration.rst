@@ -619,7 +619,8 @@ analysis are also listed in ``signoff/pending``.
   inside its own pad cells (634 markers in chip-route-7 and chip-route-9, not
   counted by sign-off). The pad ring now moves each bond pad 7 um out and
   bridges the gap on Metal2 to Metal5, which cleared them on the pad ring
-  drawn from the chip's floorplan; no whole chip run has used it yet.
+  drawn from the chip's floorplan and in the whole build of release 1.1
+  (no marker in any deck).
 * The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
   pads, where the kit's bond pad carries its pin. This is listed as a fault of
   the tool, and ``scripts/check_top_layer.tcl`` stands in.

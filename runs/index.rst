@@ -228,6 +228,16 @@ not measure it.
      - router 0; sign-off SIGNOFF OPEN (top-layer row only): DRC 3 of 3, LVS 26 of 26
      - same die; balancing 770 cells, clock group 21.5 mW
 
+   * - release-1.1
+     - 80ce26c (clean clone)
+     - ``make signoff`` from an empty build, then ``make release``: partition SIGNOFF PASS in both; chip SIGNOFF OPEN (whole run, top-layer row only) and FAIL (``--release``, routing only); own checks miss 7 flat figures
+     - sign-off link +0.090 (slow), rx +0.243 (fast); flat link +0.012, core +0.231 (slow)
+     - 0
+     - sign-off met in both modes at every corner (+0.043 fast); flat shift -0.032 (fast), func -0.007 (fast)
+     - 0
+     - clean: DRC 3 of 3 with no Pad.fR marker, LVS 26 of 26
+     - same die; 265 min for ``make signoff``
+
 Records:
 
 * ``port-bench-first.rst``: the partition bench's first runs and the fixes they
@@ -250,6 +260,8 @@ Records:
   second electrical round and the TopMetal fill fix, to its whole sign-off.
 * ``release-1.0.rst``: release 1.0, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with stage times and verdicts.
+* ``release-1.1.rst``: release 1.1, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, the first whole build with the moved bond pads.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five

@@ -20,6 +20,37 @@ in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
 `doc/images/port_final.png` (`make -f flow/Makefile image`, run port-route-7).
 
+## Release 1.1
+
+Release 1.1 is commit 80ce26c. **The chip is not signed off.** From a clean
+clone of that commit, `make signoff` rebuilt both levels, every hand-off view
+and every check in 265 minutes (09:31 to 13:56 on 2026-12-22, eight threads a
+flow stage, six jobs a sign-off run). The results:
+
+- The partition: SIGNOFF PASS.
+- The chip: SIGNOFF OPEN. 29 checks passed; only the routing top-layer row
+  (`tool:`) is open.
+- DRC 3 of 3 with no marker in any deck. The bond-pad offset of f016085 takes
+  the 634 recommended Pad.fR markers of chip-route-9 to none.
+- LVS 26 of 26.
+- Sign-off slack met in both modes at every corner: setup +0.090 ns at slow,
+  hold +0.043 ns at fast.
+- The scan shift and the four-state reset check passed.
+- The project's own checks failed on flat timing alone, so the target ended
+  with `failed: own-checks`. 341 figures passed and 7 missed:
+  - clk_core skew 0.723 ns at slow;
+  - clk_scan skew 1.171 ns at slow and 0.733 ns at typical;
+  - shift hold -0.032 ns at fast;
+  - func hold -0.007 ns at fast.
+
+`make release` (41 minutes) gave SIGNOFF PASS for the partition and SIGNOFF
+FAIL for the chip on the routing top-layer item alone: a release takes no
+pending item, so the chip's `--release` run fails while that row stands.
+
+The figures equal those of run chip-route-9 to within 0.011 ns. The run is
+recorded in `runs/release-1.1.rst`. The table below keeps the columns of runs
+chip-route-8 and chip-route-9.
+
 ## Release 1.0
 
 Release 1.0 is commit c9fcfa9. **The design is not signed
@@ -144,15 +175,16 @@ Open:
   worse and was taken out.
 - The pad ring now moves each bond pad 7 um off its pad and bridges the gap on
   Metal2 to Metal5 (f016085), which cleared the 634 recommended pad-exit
-  markers (Pad.fR) on the pad ring drawn from the chip's floorplan. No whole
-  chip run has used it yet; chip-route-9 still has the markers.
+  markers (Pad.fR) on the pad ring drawn from the chip's floorplan. The whole
+  build of release 1.1 has none, in any deck; chip-route-9 still has them.
 - The north band is at 62.2% placed against the 52% plan, since its nine
   SRAMs alone fill 50.2% of it at the outline goal. No new floorplan was
   needed, so it stays.
 - The routing-layer item of the chip stays listed as `tool:`: the chip's 33
   ports are seen on TopMetal2, where the kit's bond pads carry their pins.
   `scripts/check_top_layer.tcl` stands in. Tried again on chip-route-9 with
-  signoff 1.6d, with the same result.
+  signoff 1.6d, with the same result, and again in release 1.1 (the pins
+  now at y = 98 um).
 - Mutant 102 stays a survivor in the sign-off's own count. Its
   `[[extra_bench]]` takes only benches of the chip top, and the chip's switch
   writes port 0 at most once in five cycles, so only the unit bench reaches
@@ -160,9 +192,15 @@ Open:
 - At a link reset the partner drops Din and Sin together, so that change of
   Din forms no edge. The link is being reset then, and nothing is captured.
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
-- Release 1.1 has not been made: it needs `make signoff` from a clean clone of
-  the final commit, then `make release`. The build folder's stage stamps hash
+- Release 1.1 (commit 80ce26c, `runs/release-1.1.rst`) is not signed off: the
+  chip's `--release` run fails on the top-layer row, and `make signoff` fails
+  on the seven flat-timing misses above. The build folder's stage stamps hash
   absolute paths, so a build serves only the checkout that made it.
+- The clk_scan skew at slow is limited by the clk_scan pad cell: its output
+  falls 0.66 ns later than it rises at slow (read in sta on chip-route-9's
+  sign-off extraction). The latest sinks are the partitions' lockup latches
+  and falling-edge flops, which a chip-level delay cannot move apart from
+  their rising-edge flops.
 
 ## Test command
 
