@@ -71,6 +71,14 @@ source $::env(FASTROUTE_TCL)
 set window 0.15
 set sram_offset 0.4
 set shift_limit_fast 0.3
+# In shift the receive-clock flops lead the clk_core flops by this much at
+# the slow corner. Each partition's rd_gray (clk_core) reaches its rx_clk
+# synchronizers' first stage on a direct wire, and with the chains sized to
+# no lead that hold missed by 0.032 ns at the fast corner in flat timing
+# (run release-1.1), while wr_gray into the clk_core synchronizers kept
+# 0.50 ns at fast and 1.24 ns at slow. A lead of 0.25 ns at slow, about half
+# of it at fast, moves that margin to the short side.
+set shift_lead 0.25
 set max_rounds 5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -169,6 +177,11 @@ proc shift_gaps {result insertion {padding {}}} {
     dict set gaps u_clk_rst_ctrl.u_mux_$clock.u_cell [expr {$sum / 4.0}]
   }
   return $gaps
+}
+
+# The lead that a mux's branch keeps ahead of the clk_core flops in shift
+proc mux_lead {mux} {
+  return [expr {[string match u_rx_clk_rec* $mux] ? $::shift_lead : 0.0}]
 }
 
 proc cell_driving {pin} {
@@ -271,6 +284,8 @@ for {set round 1} {1} {incr round} {
   set early_muxes {}
   set late_muxes {}
   dict for {mux gap} $shift_padding {
+    set gap [expr {$gap - [mux_lead $mux]}]
+    dict set shift_padding $mux $gap
     if {$gap >= $window} {
       lappend early_muxes $mux
     } elseif {$gap <= -$window} {
@@ -379,9 +394,10 @@ for {set round 1} {1} {incr round} {
 
 # Shift at the fast corner
 # The chains are sized at the slow corner, and the fast one must agree
-# within its limit.
+# within its limit, a receive branch within it of no lead or of its slow
+# lead.
 dict for {mux gap} [dict get $shift_gap fast] {
-  if {abs($gap) > $shift_limit_fast} {
+  if {$gap < -$shift_limit_fast || $gap > [mux_lead $mux] + $shift_limit_fast} {
     write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
     error [format "eco_clock: the flops behind %s and the clk_core flops %.3f ns apart in shift at the fast corner" $mux $gap]
   }
