@@ -69,17 +69,16 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 
 set window 0.15
+# A partition's three clock pins are held closer to each other than the
+# window: its crossings between clk_core, clk_link and clk_cfg are timed
+# inside it with the pins level, and in run release-1.1 u_port3's clk_link
+# pin came 0.14 ns ahead of its clk_core pin at slow, each within the
+# window, where flat hold from clk_link to clk_core missed by 0.007 ns at
+# fast. Within a partition the latest pin sets the target.
+set partition_window 0.10
 set sram_offset 0.4
 set shift_limit_fast 0.3
-# In shift the receive-clock flops lead the clk_core flops by this much at
-# the slow corner. Each partition's rd_gray (clk_core) reaches its rx_clk
-# synchronizers' first stage on a direct wire, and with the chains sized to
-# no lead that hold missed by 0.032 ns at the fast corner in flat timing
-# (run release-1.1), while wr_gray into the clk_core synchronizers kept
-# 0.50 ns at fast and 1.24 ns at slow. A lead of 0.25 ns at slow, about half
-# of it at fast, moves that margin to the short side.
-set shift_lead 0.25
-set max_rounds 5
+set max_rounds 7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]
@@ -180,8 +179,27 @@ proc shift_gaps {result insertion {padding {}}} {
 }
 
 # The lead that a mux's branch keeps ahead of the clk_core flops in shift
+# Leads in shift
+# How far a mux's branch stays ahead of the partitions' clk_core flops in
+# shift at the slow corner; the fast corner must agree within its limit.
+# With every branch level with the clk_core flops (run release-1.1), flat
+# hold missed at fast inside the partitions on paths between their clocks:
+# rd_gray into the rx_clk synchronizers by 0.032 ns, and with those fixed by
+# a receive lead of 0.25 ns, paths launched by clk_link flops into clk_core
+# and clk_cfg flops by 0.007 ns on the sign-off extraction. The partition's
+# own shift sign-off times its four pins level, where its clk_link flops come
+# 0.255 ns after its clk_core flops at slow, so a clk_link branch 0.15 ns
+# late stays within what that sign-off met. With all four pins level the
+# clk_scan spread grew from 1.0 to 1.57 ns and hold still missed by 0.028 ns
+# at fast (a trial on this flow's build).
+set shift_leads {u_rx_clk_rec 0.25 u_mux_link -0.15 u_mux_cfg 0.0}
 proc mux_lead {mux} {
-  return [expr {[string match u_rx_clk_rec* $mux] ? $::shift_lead : 0.0}]
+  foreach {pattern lead} $::shift_leads {
+    if {[string first $pattern $mux] >= 0} {
+      return $lead
+    }
+  }
+  error "eco_clock: no shift lead for mux $mux"
 }
 
 proc cell_driving {pin} {
@@ -194,11 +212,14 @@ proc cell_driving {pin} {
 # delay, from its first input to the pin, covers the gap. Both ends lie on
 # nets that the edit has left without parasitics, so the difference holds
 # better than either arrival, and the next round measures what it gave.
-proc delay_chain {input gap location prefix} {
+proc delay_chain {input gap location prefix {threshold ""}} {
+  if {$threshold eq ""} {
+    set threshold [expr {$::window / 2.0}]
+  }
   set cells {}
   set first ""
   set added 0.0
-  while {$gap - $added >= $::window / 2.0} {
+  while {$gap - $added >= $threshold} {
     lassign [pick_delay_cell [expr {$gap - $added}]] cell
     incr ::chain_cells
     insert_buffer -buffer_cell $cell -load_pins $input -location $location \
@@ -231,7 +252,7 @@ for {set round 1} {1} {incr round} {
     dict set shift_gap $corner [shift_gaps $result [dict get $shift_insertion $corner]]
   }
   foreach corner {slow fast} {
-    puts "eco_clock: round $round, partitions' clk_core flops after those behind each mux in shift at $corner (ns): [join [lmap {mux gap} [dict get $shift_gap $corner] {format "%s %.3f" $mux $gap}] ", "]"
+    puts "eco_clock: round $round, partitions' clk_core flops after those behind each mux in shift at $corner (ns): [join [lmap {mux gap} [dict get $shift_gap $corner] {format "%s %.3f (lead %.3f)" $mux $gap [mux_lead $mux]}] ", "]"
   }
 
   # Delay chains of the clock tree stage
@@ -264,12 +285,29 @@ for {set round 1} {1} {incr round} {
   if {$round == 1} {
     set target $latest
   }
+  set partition_latest {}
+  dict for {name entry} $sinks {
+    if {[regexp {^(u_port[0-9]+)/clk_(core|link|cfg)$} $name -> partition]} {
+      set arrival [sink_arrival $sinks $name]
+      if {![dict exists $partition_latest $partition] || $arrival > [dict get $partition_latest $partition]} {
+        dict set partition_latest $partition $arrival
+      }
+    }
+  }
   set gaps {}
   dict for {key names} [sink_groups $sinks] {
     set group_latest [tcl::mathfunc::max {*}[lmap name $names {sink_arrival $sinks $name}]]
     set gap [expr {$target - $group_latest - $window / 2.0}]
-    if {$gap >= $window / 2.0} {
-      dict set gaps $key [list $gap $names]
+    set threshold [expr {$window / 2.0}]
+    if {[llength $names] == 1 && [regexp {^(u_port[0-9]+)/clk_(core|link|cfg)$} [lindex $names 0] -> partition]} {
+      set own [expr {[dict get $partition_latest $partition] - $group_latest - $partition_window / 2.0}]
+      if {$own >= $partition_window / 2.0 && $own > $gap} {
+        set gap $own
+        set threshold [expr {$partition_window / 2.0}]
+      }
+    }
+    if {$gap >= $threshold} {
+      dict set gaps $key [list $gap $names $threshold]
     }
   }
 
@@ -313,7 +351,7 @@ for {set round 1} {1} {incr round} {
   # own where the driver also feeds other branches.
   dict for {key entry} $gaps {
     lassign $key driver
-    lassign $entry gap names
+    lassign $entry gap names threshold
     set net [get_nets -of_objects [get_pins [lindex $names 0]]]
     set loads [get_pins -of_objects $net -filter "direction == input"]
     lassign [[$block findInst $driver] getLocation] x y
@@ -329,7 +367,7 @@ for {set round 1} {1} {incr round} {
       set input [get_pins $split/A]
       set gap [expr {$gap - ([get_property [get_pins $split/X] arrival_max_rise] - [get_property $input arrival_max_rise])}]
     }
-    set chain [delay_chain $input $gap $location clock_pad]
+    set chain [delay_chain $input $gap $location clock_pad $threshold]
     incr padding_cells [llength $chain]
     lappend new_cells {*}$chain
   }
@@ -394,10 +432,10 @@ for {set round 1} {1} {incr round} {
 
 # Shift at the fast corner
 # The chains are sized at the slow corner, and the fast one must agree
-# within its limit, a receive branch within it of no lead or of its slow
-# lead.
+# within its limit, each branch against its lead.
 dict for {mux gap} [dict get $shift_gap fast] {
-  if {$gap < -$shift_limit_fast || $gap > [mux_lead $mux] + $shift_limit_fast} {
+  set gap [expr {$gap - [mux_lead $mux]}]
+  if {abs($gap) > $shift_limit_fast} {
     write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
     error [format "eco_clock: the flops behind %s and the clk_core flops %.3f ns apart in shift at the fast corner" $mux $gap]
   }
