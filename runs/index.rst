@@ -237,6 +237,15 @@ not measure it.
      - 0
      - clean: DRC 3 of 3 with no Pad.fR marker, LVS 26 of 26
      - same die; 265 min for ``make signoff``
+   * - chip-route-10
+     - 2dd5152 (clean clone, new machine)
+     - receive branches 0.25 ns ahead of the clk_core flops in shift; every level and check from an empty build, ``make release`` beside the sign-off; four trials of the clock balancing on a copy of the routed build
+     - sign-off link +0.090 (slow), rx +0.242 (fast); flat link +0.013, core +0.252 (slow)
+     - 0
+     - sign-off met in both modes at every corner (+0.042 fast); flat shift -0.007 (fast), func -0.007 (fast), both at ``u_port3/sw_tx_free[3]``
+     - 0
+     - clean: DRC 3 of 3, LVS 26 of 26; SIGNOFF OPEN (top-layer row only)
+     - same die; 2 h 2 min from an empty build; balancing 764 cells
 
 Records:
 
@@ -262,6 +271,10 @@ Records:
   clean clone of its commit, with stage times and verdicts.
 * ``release-1.1.rst``: release 1.1, ``make signoff`` and ``make release`` from a
   clean clone of its commit, the first whole build with the moved bond pads.
+* ``chip-route-10.rst``: a whole build on a new machine with the receive
+  branches ahead in shift, and four trials of the clock balancing (the tree
+  stage's delay cells kept, each partition's pins held together, its pins
+  level in shift, and the clk_link branch late in shift).
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five

@@ -20,6 +20,32 @@ in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
 `doc/images/port_final.png` (`make -f flow/Makefile image`, run port-route-7).
 
+## Latest whole build: run chip-route-10
+
+Run chip-route-10 rebuilt both levels, every hand-off view and every check
+of commit 2dd5152 from an empty build on a new machine in 2 h 2 min (17:59
+to 20:01 on 2026-12-22), with `make release` beside its sign-off runs. That
+commit leads the receive-clock branches 0.25 ns ahead of the clk_core flops
+in scan shift. The results (`runs/chip-route-10.rst`):
+
+- The partition: SIGNOFF PASS, in the whole run and with `--release`.
+- The chip: SIGNOFF OPEN, 29 checks passed; only the routing top-layer row
+  (`tool:`) is open, so `--release` fails on it. DRC 3 of 3, LVS 26 of 26.
+- Sign-off slack met in both modes at every corner: setup +0.090 ns at slow,
+  hold +0.042 ns at fast. Power 164.66 mW, clock 21.42 mW.
+- Own checks: 342 flat figures passed and 6 missed (four figures and two
+  totals): clk_core skew 0.732 ns at slow, clk_scan skew 1.005 ns at slow
+  (typical now met at 0.672 ns), and hold -0.007 ns at fast in func and in
+  shift, both at `u_port3/sw_tx_free[3]`. The shift hold miss of release 1.1
+  at the receive-side synchronizers is gone.
+
+Commit 43b8e14 then holds each partition's three clock pins within 0.10 ns
+of each other and sizes the clk_link branch in shift to lag the clk_core
+flops. On a copy of chip-route-10's routed build (trial D in
+`runs/chip-route-10.rst`, flat timing on nominal RC) it met flat hold in both
+modes, by +0.014 ns in func and +0.006 ns in shift at fast, with only the two
+skew figures missing. That flow has not yet had a whole build of its own.
+
 ## Release 1.1
 
 Release 1.1 is commit 80ce26c. **The chip is not signed off.** From a clean
@@ -161,30 +187,33 @@ within `clk_scan` in shift at slow, with insertion at most 5.62 ns.
 
 Open:
 
-- The chip is not signed off. Its sign-off stays open on the top-layer row alone (chip-route-9), and the project's flat timing misses the figures below.
-- Flat timing of chip-route-9 (`signoff/pending`): skew within `clk_core`
-  0.712 ns at slow, `clk_scan` skew in shift 1.160 ns at slow and 0.733 ns
-  typical, shift hold -0.032 ns at fast at the partitions' receive-side
-  synchronizers, and func hold -0.007 ns at fast at `u_port3/sw_tx_free[3]`.
-  Both hold misses are zero-logic or two-gate paths inside a partition between
-  two of its clock pins, which the chip drives 0.28 ns (shift, clk_core to
-  rx_clk) and 0.39 ns (func, clk_link to clk_core) apart at fast.
+- The chip is not signed off. Its sign-off stays open on the top-layer row alone (chip-route-10), and the project's flat timing misses the figures below.
+- Flat timing of chip-route-10 (`signoff/pending`): skew within `clk_core`
+  0.732 ns at slow, `clk_scan` skew in shift 1.005 ns at slow, and hold
+  -0.007 ns at fast in both modes at `u_port3/sw_tx_free[3]`, a clk_link to
+  clk_core path inside the partition whose clk_link pin the chip drives
+  0.14 ns ahead of its clk_core pin (flop equivalents at slow). Commit
+  43b8e14 met both holds in a trial on nominal RC, not yet in a whole build.
 - The tree stage's estimate still misses the routed arrivals: the routed
   balancing of chip-route-9 started from 2.920 to 4.173 ns at slow and added
   770 cells. One attempt (a clock wire RC fitted to the routed layers) made it
-  worse and was taken out.
+  worse and was taken out. A second, keeping the tree stage's delay cells
+  through the routed balancing, started it from 3.013 to 5.346 ns and was
+  stopped (`runs/chip-route-10.rst`). Read on chip-route-10, the routed clock
+  arrives 0.45 ns earlier than the placement estimate at the partitions'
+  clk_core pins and 0.25 ns earlier on average at the top's registers.
 - The pad ring now moves each bond pad 7 um off its pad and bridges the gap on
   Metal2 to Metal5 (f016085), which cleared the 634 recommended pad-exit
   markers (Pad.fR) on the pad ring drawn from the chip's floorplan. The whole
-  build of release 1.1 has none, in any deck; chip-route-9 still has them.
+  builds of release 1.1 and chip-route-10 have none, in any deck.
 - The north band is at 62.2% placed against the 52% plan, since its nine
   SRAMs alone fill 50.2% of it at the outline goal. No new floorplan was
   needed, so it stays.
 - The routing-layer item of the chip stays listed as `tool:`: the chip's 33
   ports are seen on TopMetal2, where the kit's bond pads carry their pins.
   `scripts/check_top_layer.tcl` stands in. Tried again on chip-route-9 with
-  signoff 1.6d, with the same result, and again in release 1.1 (the pins
-  now at y = 98 um).
+  signoff 1.6d, with the same result, and again in release 1.1 and
+  chip-route-10 (the pins now at y = 98 um).
 - Mutant 102 stays a survivor in the sign-off's own count. Its
   `[[extra_bench]]` takes only benches of the chip top, and the chip's switch
   writes port 0 at most once in five cycles, so only the unit bench reaches
@@ -194,11 +223,12 @@ Open:
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
 - Release 1.1 (commit 80ce26c, `runs/release-1.1.rst`) is not signed off: the
   chip's `--release` run fails on the top-layer row, and `make signoff` fails
-  on the seven flat-timing misses above. The build folder's stage stamps hash
+  on seven flat-timing misses (four in chip-route-10). The build folder's stage stamps hash
   absolute paths, so a build serves only the checkout that made it.
 - The clk_scan skew at slow is limited by the clk_scan pad cell: its output
   falls 0.66 ns later than it rises at slow (read in sta on chip-route-9's
-  sign-off extraction). The latest sinks are the partitions' lockup latches
+  sign-off extraction; the kit's Liberty gives at least 0.55 ns at slow,
+  at its least load and input slew). The latest sinks are the partitions' lockup latches
   and falling-edge flops, which a chip-level delay cannot move apart from
   their rising-edge flops.
 
