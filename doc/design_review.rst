@@ -147,7 +147,7 @@ Findings on the chip layout
 ---------------------------
 
 Reading the chip's constraints and the flat timing of release 1.0 against the
-receiver and the clock plan found three more faults (L1 to L3). Each is closed
+receiver and the clock plan found three more faults (L1 to L3), and the run chip-route-10 a fourth (L4). Each is closed
 by a flow run and by a figure of ``scripts/flat_timing.sh`` or of the chip's
 sign-off.
 
@@ -200,7 +200,10 @@ sign-off.
        the chip's sign-off, hold in shift. Run chip-route-8: sign-off hold in
        shift met at every corner, flat -0.174 ns at slow and -0.189 ns at
        fast at the receive-side synchronizers. Run chip-route-9: sign-off
-       met, flat +0.090 ns at slow and -0.032 ns at fast (open)
+       met, flat +0.090 ns at slow and -0.032 ns at fast. Run
+       chip-route-10, with the receive branches 0.25 ns ahead of the
+       clk_core flops in shift: no receive-side synchronizer among the
+       worst paths; the shift miss left, -0.007 ns at fast, is L4
    * - L3
      - Flat skew at slow was 1.675 ns within ``clk_core`` and 0.901 ns from
        ``clk_core`` to ``clk_link``. The routed clock balancing measured on
@@ -220,3 +223,23 @@ sign-off.
        0.792 ns at slow, crossings 0.439 ns at most. Run chip-route-9:
        ``clk_core`` 0.712 ns and ``clk_scan`` 1.160 ns at slow (open),
        crossings 0.372 ns at most
+   * - L4
+     - Flat hold missed by 0.007 ns at fast in both modes at
+       ``u_port3/sw_tx_free[3]``, a path from a clk_link flop to a clk_core
+       flop inside the partition. The routed balancing held every clock pin
+       of a partition within 0.15 ns of the chip's target, each by itself,
+       so u_port3's clk_link pin came 0.14 ns ahead of its clk_core pin
+       (flop equivalents at slow), and in shift the clk_link branch stayed
+       up to 0.15 ns ahead of the clk_core flops, while the partition's own
+       sign-off times its pins level.
+     - medium
+     - The routed balancing holds a partition's three clock pins within
+       0.10 ns of its latest one, and sizes the clk_link branch in shift to
+       lag the clk_core flops by up to 0.15 ns, within the 0.255 ns that the
+       partition's shift sign-off meets (``flow/spw_router/eco_clock.tcl``,
+       commit 43b8e14).
+     - ``scripts/flat_timing.sh``: hold in both modes at slow, typical and
+       fast. Trial D of run chip-route-10, on nominal RC: +0.014 ns in func
+       and +0.006 ns in shift at fast. Release 1.2 (commit 43b8e14, sign-off
+       extraction): met in both modes at every corner, +0.003 ns in func
+       and +0.007 ns in shift at fast (closed, with thin margins)

@@ -246,6 +246,15 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS 26 of 26; SIGNOFF OPEN (top-layer row only)
      - same die; 2 h 2 min from an empty build; balancing 764 cells
+   * - release-1.2
+     - 43b8e14 (clean clone)
+     - each partition's clock pins within 0.10 ns, clk_link branch allowed to lag in shift; ``make views``, ``make signoff`` and ``make release`` from an empty build: partition SIGNOFF PASS in both; chip SIGNOFF OPEN (whole run, top-layer row only) and FAIL (``--release``, routing only); own checks miss 2 flat skew figures
+     - sign-off link +0.090 (slow), rx +0.242 (fast); flat link +0.013, core +0.252 (slow)
+     - 0
+     - sign-off met in both modes at every corner (+0.045 fast); flat met, +0.003 func and +0.007 shift (fast)
+     - 0
+     - clean: DRC 3 of 3, LVS 26 of 26
+     - same die; 2 h 7 min from an empty build; balancing 767 cells
 
 Records:
 
@@ -275,6 +284,8 @@ Records:
   branches ahead in shift, and four trials of the clock balancing (the tree
   stage's delay cells kept, each partition's pins held together, its pins
   level in shift, and the clk_link branch late in shift).
+* ``release-1.2.rst``: release 1.2, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, with flat hold met in both modes.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five

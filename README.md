@@ -20,31 +20,35 @@ in the north band, the routing table at the head of the centre column, and the
 kept north-east corner empty. The partition alone is in
 `doc/images/port_final.png` (`make -f flow/Makefile image`, run port-route-7).
 
-## Latest whole build: run chip-route-10
+## Release 1.2
 
-Run chip-route-10 rebuilt both levels, every hand-off view and every check
-of commit 2dd5152 from an empty build on a new machine in 2 h 2 min (17:59
-to 20:01 on 2026-12-22), with `make release` beside its sign-off runs. That
-commit leads the receive-clock branches 0.25 ns ahead of the clk_core flops
-in scan shift. The results (`runs/chip-route-10.rst`):
+Release 1.2 is commit 43b8e14. **The chip is not signed off.** From a clean
+clone of that commit, with an empty HOME and an empty build, `make views`,
+`make signoff` and, beside its sign-off runs, `make release` rebuilt both
+levels, every hand-off view and every check in 2 h 7 min (20:53 to 23:01 on
+2026-12-22, eight threads a flow stage, six jobs a sign-off run). The
+results (`runs/release-1.2.rst`):
 
 - The partition: SIGNOFF PASS, in the whole run and with `--release`.
 - The chip: SIGNOFF OPEN, 29 checks passed; only the routing top-layer row
-  (`tool:`) is open, so `--release` fails on it. DRC 3 of 3, LVS 26 of 26.
+  (`tool:`) is open, so its `--release` run fails on that row alone. DRC 3 of
+  3 with no marker, LVS 26 of 26.
 - Sign-off slack met in both modes at every corner: setup +0.090 ns at slow,
-  hold +0.042 ns at fast. Power 164.66 mW, clock 21.42 mW.
-- Own checks: 342 flat figures passed and 6 missed (four figures and two
-  totals): clk_core skew 0.732 ns at slow, clk_scan skew 1.005 ns at slow
-  (typical now met at 0.672 ns), and hold -0.007 ns at fast in func and in
-  shift, both at `u_port3/sw_tx_free[3]`. The shift hold miss of release 1.1
-  at the receive-side synchronizers is gone.
+  hold +0.045 ns at fast. Power 164.67 mW, clock 21.43 mW, IR drop 1.225%.
+- The scan shift and the four-state reset check passed.
+- The project's own checks: 346 flat figures passed and 2 missed, so the
+  target ended with `failed: own-checks`: skew within clk_core 0.712 ns and
+  within clk_scan in shift 1.018 ns, both at slow (0.7). Flat hold is met
+  in both modes at every corner, by +0.003 ns in func and +0.007 ns in shift
+  at fast, margins of a few picoseconds.
 
-Commit 43b8e14 then holds each partition's three clock pins within 0.10 ns
-of each other and sizes the clk_link branch in shift to lag the clk_core
-flops. On a copy of chip-route-10's routed build (trial D in
-`runs/chip-route-10.rst`, flat timing on nominal RC) it met flat hold in both
-modes, by +0.014 ns in func and +0.006 ns in shift at fast, with only the two
-skew figures missing. That flow has not yet had a whole build of its own.
+Release 1.2 differs from release 1.1 in the routed clock balancing alone
+(`flow/spw_router/eco_clock.tcl`): the receive branches lead the clk_core
+flops by 0.25 ns in shift, each partition's three clock pins are held within
+0.10 ns of each other, and the clk_link branch may lag the clk_core flops in
+shift. Run chip-route-10 (commit 2dd5152, the first of these alone, a whole
+build from empty on this machine) and four trials on a copy of its routed
+build are in `runs/chip-route-10.rst`.
 
 ## Release 1.1
 
@@ -187,13 +191,13 @@ within `clk_scan` in shift at slow, with insertion at most 5.62 ns.
 
 Open:
 
-- The chip is not signed off. Its sign-off stays open on the top-layer row alone (chip-route-10), and the project's flat timing misses the figures below.
-- Flat timing of chip-route-10 (`signoff/pending`): skew within `clk_core`
-  0.732 ns at slow, `clk_scan` skew in shift 1.005 ns at slow, and hold
-  -0.007 ns at fast in both modes at `u_port3/sw_tx_free[3]`, a clk_link to
-  clk_core path inside the partition whose clk_link pin the chip drives
-  0.14 ns ahead of its clk_core pin (flop equivalents at slow). Commit
-  43b8e14 met both holds in a trial on nominal RC, not yet in a whole build.
+- The chip is not signed off. Its sign-off stays open on the top-layer row alone (release 1.2), and the project's flat timing misses the two skew figures below.
+- Flat skew of release 1.2 (`signoff/pending`): within `clk_core` 0.712 ns
+  at slow, after three attempts (balancing in rounds on fresh extractions,
+  each partition's pins held together, pins level in shift), and within
+  `clk_scan` in shift 1.018 ns at slow, limited by the clk_scan pad (below).
+  Flat hold is met, but by +0.003 ns in func and +0.007 ns in shift at fast
+  at `u_port3`: a weakness, not a margin.
 - The tree stage's estimate still misses the routed arrivals: the routed
   balancing of chip-route-9 started from 2.920 to 4.173 ns at slow and added
   770 cells. One attempt (a clock wire RC fitted to the routed layers) made it
@@ -205,15 +209,15 @@ Open:
 - The pad ring now moves each bond pad 7 um off its pad and bridges the gap on
   Metal2 to Metal5 (f016085), which cleared the 634 recommended pad-exit
   markers (Pad.fR) on the pad ring drawn from the chip's floorplan. The whole
-  builds of release 1.1 and chip-route-10 have none, in any deck.
+  builds of releases 1.1 and 1.2 and of chip-route-10 have none, in any deck.
 - The north band is at 62.2% placed against the 52% plan, since its nine
   SRAMs alone fill 50.2% of it at the outline goal. No new floorplan was
   needed, so it stays.
 - The routing-layer item of the chip stays listed as `tool:`: the chip's 33
   ports are seen on TopMetal2, where the kit's bond pads carry their pins.
   `scripts/check_top_layer.tcl` stands in. Tried again on chip-route-9 with
-  signoff 1.6d, with the same result, and again in release 1.1 and
-  chip-route-10 (the pins now at y = 98 um).
+  signoff 1.6d, with the same result, and again in releases 1.1 and
+  1.2 and chip-route-10 (the pins now at y = 98 um).
 - Mutant 102 stays a survivor in the sign-off's own count. Its
   `[[extra_bench]]` takes only benches of the chip top, and the chip's switch
   writes port 0 at most once in five cycles, so only the unit bench reaches
@@ -223,7 +227,9 @@ Open:
 - No clock gates are used, so the transmit-buffer store is clocked every cycle.
 - Release 1.1 (commit 80ce26c, `runs/release-1.1.rst`) is not signed off: the
   chip's `--release` run fails on the top-layer row, and `make signoff` fails
-  on seven flat-timing misses (four in chip-route-10). The build folder's stage stamps hash
+  on seven flat-timing misses. Release 1.2 (commit 43b8e14,
+  `runs/release-1.2.rst`) is not signed off either: the same top-layer row,
+  and two flat skew misses. The build folder's stage stamps hash
   absolute paths, so a build serves only the checkout that made it.
 - The clk_scan skew at slow is limited by the clk_scan pad cell: its output
   falls 0.66 ns later than it rises at slow (read in sta on chip-route-9's
