@@ -49,10 +49,14 @@ finish_INPUTS := $(PORT_STAMPS)/route.hash $(PORT_SETTINGS)
 # Each stage keeps its database in build/spw_port/results/ and runs again
 # only when the content of its inputs changes. Its stamp is rewritten only
 # when the hash of the names and contents of those inputs differs from the
-# one it holds, so a date alone never reruns a stage.
+# one it holds, so a date alone never reruns a stage. Paths are hashed
+# relative to the repository and the PDK, so that a build folder serves any
+# checkout of the same sources.
+stamp_names = $(patsubst $(PDK_ROOT)/%,PDK/%,$(patsubst $(PROJECT_ROOT)/%,%,$(1)))
+
 $(PORT_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo $($*_INPUTS); cat $($*_INPUTS); } | sha256sum > $@.new
+	@{ echo $(call stamp_names,$($*_INPUTS)); cat $($*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stage $* is out of date"; fi
 
 $(PORT_STAMPS)/floorplan.hash: $(PORT_STAMPS)/synth.hash

@@ -66,9 +66,12 @@ CHIP_final_INPUTS := $(CHIP_STAMPS)/eco.hash $(CHIP_SETTINGS) $(wildcard $(CHIP_
 CHIP_gds_INPUTS := $(CHIP_STAMPS)/final.hash $(CHIP_DIR)/seal_fill.py
 
 # Hash stamps
+# Paths count relative to the repository and the PDK, as in the partition flow.
+chip_stamp_names = $(patsubst $(PDK_ROOT)/%,PDK/%,$(patsubst $(CHIP_ROOT)/%,%,$(1)))
+
 $(CHIP_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@{ echo $(CHIP_$*_INPUTS); cat $(CHIP_$*_INPUTS); } | sha256sum > $@.new
+	@{ echo $(call chip_stamp_names,$(CHIP_$*_INPUTS)); cat $(CHIP_$*_INPUTS); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "chip stage $* is out of date"; fi
 
 $(CHIP_STAMPS)/synth.hash: $(CHIP_STAMPS)/abstract.hash
