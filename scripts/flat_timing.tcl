@@ -339,6 +339,7 @@ if {[dict size $dividers] != 2} {
 
 sta::worst_slack_cmd max
 set arrival [dict create]
+set transitions [dict create]
 set register_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   set vertex [lindex [$pin vertices] 0]
@@ -349,6 +350,21 @@ foreach pin [all_registers -clock_pins] {
   }
   set name [get_full_name $pin]
   dict lappend register_pins $instance $name
+  foreach transition {rise fall} {
+    set paths [$vertex path_iterator $transition max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} {
+        continue
+      }
+      set source_edge [expr {$mark eq "^" ? "rise" : "fall"}]
+      set time [ns [expr {[$path arrival] - [[sta::find_clock $clock] time $source_edge]}]]
+      if {![dict exists $transitions $clock $name $source_edge] || $time > [dict get $transitions $clock $name $source_edge]} {
+        dict set transitions $clock $name $source_edge $time
+      }
+    }
+    $paths finish
+  }
   foreach side {max min} {
     set paths [$vertex path_iterator $edge $side]
     while {[$paths has_next]} {
@@ -541,15 +557,21 @@ proc pad_arrival {clock} {
 
 # Insertion delay and skew within each domain
 # Both figures use the late arrival at every pin, so the derates, which the
-# checks above already carry, do not widen the skew. An SRAM clock pin is
-# planned 0.4 ns ahead of the flops for the SRAM's hold times, so it counts
-# with that offset added. In shift, clk_scan reaches the three functional
-# trees and the receive-clock trees through their muxes, and it is held to
-# the same 0.7 ns.
+# checks above already carry, do not widen the skew. The top's tree leads
+# each of its SRAM clock pins by 0.4 ns for the SRAM's hold times, so such a
+# pin counts with that offset added. A partition's tree balances its receive
+# SRAM with its flops, and the partition closes that SRAM's hold on its own,
+# so that pin counts as it arrives. In shift, clk_scan reaches the three
+# functional trees and the receive-clock trees through their muxes, and it
+# is held to the same 0.7 ns.
 set sram_offset 0.4
+proc led_sram {pin} {
+  return [expr {[string match */?_CLK $pin] && ![string match u_port*/* $pin] &&
+    [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]}]
+}
 proc effective_arrival {pin sides} {
   set time [dict get $sides max]
-  if {[string match */?_CLK $pin] && [string match RM_IHPSG13_* [get_property [get_cells -of_objects [get_pins $pin]] ref_name]]} {
+  if {[led_sram $pin]} {
     set time [expr {$time + $::sram_offset}]
   }
   return $time
@@ -577,8 +599,52 @@ foreach clock $synchronous {
   set effective [lmap {pin sides} $pins {effective_arrival $pin $sides}]
   set spread [expr {[tcl::mathfunc::max {*}$effective] - [tcl::mathfunc::min {*}$effective]}]
   puts "NOTE $clock: [dict size $pins] register clock pins, latest $latest, earliest $earliest"
+  set effective_order [lsort -real -indices $effective]
+  puts "NOTE $clock, as judged: latest [lindex [dict keys $pins] [lindex $effective_order end]], earliest [lindex [dict keys $pins] [lindex $effective_order 0]]"
   figure insertion/$clock $insertion 6.0 [expr {$insertion ne "" && $insertion <= 6.0}]
   figure skew/$clock $spread 0.7 [expr {$spread <= 0.7}]
+
+  # Clock edges and duty cycle at the sinks
+  # Not judged. The arrival of the clock's rising and of its falling edge at
+  # every pin, whatever its active edge and through any inversion, so that a
+  # pad or cell that bends the duty cycle shows as the worst fall less rise
+  # at a sink. SRAM pins count with their lead, as above.
+  set distortion ""
+  foreach transition {rise fall} {
+    set times {}
+    foreach pin [dict keys $pins] {
+      if {![dict exists $transitions $clock $pin $transition]} {
+        problem "no $transition arrival of $clock at $pin"
+        continue
+      }
+      lappend times [effective_arrival $pin [list max [dict get $transitions $clock $pin $transition]]]
+    }
+    if {[llength $times]} {
+      puts [format "INFO edge_spread/%s/%s/%s %.3f (%.3f to %.3f ns over %d pins)" $clock $transition $run \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $times]]
+    }
+  }
+  foreach pin [dict keys $pins] {
+    if {[dict exists $transitions $clock $pin rise] && [dict exists $transitions $clock $pin fall]} {
+      set bend [expr {[dict get $transitions $clock $pin fall] - [dict get $transitions $clock $pin rise]}]
+      if {$distortion eq "" || $bend > $distortion} {
+        set distortion $bend
+        set distorted $pin
+      }
+    }
+  }
+  if {$distortion ne ""} {
+    puts [format "INFO duty_cycle_distortion/%s/%s %.3f (fall less rise, worst at %s)" $clock $run $distortion $distorted]
+  }
+  set dump [open $out/${mode}_$corner.$clock.arrivals w]
+  foreach pin [dict keys $pins] {
+    set times [lmap transition {rise fall} {
+      expr {[dict exists $transitions $clock $pin $transition] ? [format %.4f [dict get $transitions $clock $pin $transition]] : "none"}
+    }]
+    puts $dump [list $pin [format %.4f [effective_arrival $pin [dict get $pins $pin]]] {*}$times]
+  }
+  close $dump
 
   # Registers on paths within the domain, and the worst launch-capture pair
   # among the worst paths of each endpoint. Both are printed for reference
