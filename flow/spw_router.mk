@@ -50,7 +50,7 @@ CHIP_synth_INPUTS := $(CHIP_STAMPS)/abstract.hash $(CHIP_SETTINGS) $(CHIP_RTL) \
   $(CHIP_ROOT)/constraints/spw_router_func.sdc \
   $(CHIP_DIR)/check_constraints.tcl $(CHIP_DIR)/check_timing_setup.tcl
 CHIP_floorplan_INPUTS := $(CHIP_STAMPS)/synth.hash $(CHIP_SETTINGS) \
-  $(addprefix $(CHIP_DIR)/,scan_replace.tcl fastroute.tcl pad.tcl keepout.tcl macro_place.tcl rows.tcl pdn.tcl check_supply.tcl) \
+  $(addprefix $(CHIP_DIR)/,scan_replace.tcl scan_clock.tcl fastroute.tcl pad.tcl keepout.tcl macro_place.tcl rows.tcl pdn.tcl check_supply.tcl) \
   $(CHIP_FLOW_DIR)/spw_port/tracks.tcl
 CHIP_place_INPUTS := $(CHIP_STAMPS)/floorplan.hash $(CHIP_SETTINGS) \
   $(addprefix $(CHIP_DIR)/,scan_stitch.tcl check_placed.tcl check_supply.tcl check_timing_setup.tcl)

@@ -110,3 +110,5 @@ if {[llength $plain]} {
 }
 
 puts "scan_replace: $replaced flops replaced by scan flops, four scan-out stages added"
+
+source $::env(CHIP_DIR)/scan_clock.tcl

@@ -49,10 +49,16 @@ proc place_beside {inst reference} {
 }
 
 # Scan flops by clock tree
+# The clk_core tree comes last, so that no lockup latch is clocked by it.
+# A latch counts by its falling edge. At the slow corner clk_core falls
+# about 0.8 ns late at its sinks, while clk_scan's duty cycle is corrected
+# behind its pad, so a clk_core latch balanced in functional mode would
+# come that much early in shift. The divided clocks leave their dividers
+# with an even duty cycle.
 set roots {
-  u_clk_rst_ctrl.u_mux_core.u_cell
-  u_clk_rst_ctrl.u_mux_link.u_cell
   u_clk_rst_ctrl.u_mux_cfg.u_cell
+  u_clk_rst_ctrl.u_mux_link.u_cell
+  u_clk_rst_ctrl.u_mux_core.u_cell
 }
 set groups {}
 foreach inst [$block getInsts] {
