@@ -77,6 +77,12 @@ set window 0.15
 # fast. Within a partition the latest pin sets the target.
 set partition_window 0.10
 set sram_offset 0.4
+# The partitions' pins are aimed this much ahead of the top's registers, all
+# three together. The link outputs leave from the partitions' clk_link flops
+# and must reach their pads within 9.0 ns of the clock pad's edge, with 0.09
+# ns to spare at slow in release 1.2, so every 0.1 ns of insertion above the
+# top's own latest register tree costs them as much.
+set partition_lead 0.10
 set shift_limit_fast 0.3
 set max_rounds 7
 set block [ord::get_db_block]
@@ -113,7 +119,7 @@ proc clock_sinks {insertion sram_offset} {
   }
   foreach pin [get_pins -quiet {*/clk_core */clk_link */clk_cfg}] {
     if {[get_property [get_cells -of_objects $pin] ref_name] eq "spw_port"} {
-      dict set sinks [get_full_name $pin] [list rise [dict get $insertion [get_property $pin lib_pin_name]]]
+      dict set sinks [get_full_name $pin] [list rise [expr {[dict get $insertion [get_property $pin lib_pin_name]] + $::partition_lead}]]
     }
   }
   foreach pin [get_pins -quiet {*/A_CLK */B_CLK}] {
@@ -234,6 +240,42 @@ proc delay_chain {input gap location prefix {threshold ""}} {
   return $cells
 }
 
+# Flat hold at the fast corner
+# The paths between a partition's own clocks lie inside it, where neither
+# this stage nor the ECO stage can reach them, and the offset between its
+# clock pins reaches them only in a flat analysis. This one reads the
+# settled round's fast extraction with the partition's netlist and its own
+# extraction, and reports hold for each clock. It does not stop the stage,
+# since the ECO stage after it repairs the top's own paths, and sign-off and
+# scripts/flat_timing.sh judge the result.
+proc flat_hold {round} {
+  set out $::env(OBJECTS_DIR)/eco_clock_flat
+  file mkdir $out
+  set physical {}
+  foreach master [lsort -unique [lmap inst [[ord::get_db_block] getInsts] {$inst getMaster}]] {
+    if {[lsearch [lmap term [$master getMTerms] {expr {[$term getSigType] ni {POWER GROUND}}}] 1] < 0} {
+      lappend physical [$master getName]
+    }
+  }
+  write_verilog -remove_cells $physical $out/spw_router_round$round.v
+  set ::env(FLAT_OUT) $out
+  set ::env(FLAT_MODES) "func shift"
+  set ::env(FLAT_CHIP_NETLIST) $out/spw_router_round$round.v
+  set ::env(FLAT_CHIP_SPEF) $::env(OBJECTS_DIR)/eco_clock_round${round}_fast.spef
+  catch {exec $::env(PROJECT_ROOT)/scripts/flat_timing.sh fast >& $::env(LOG_DIR)/5_4_clock_flat_hold.log}
+  foreach name {FLAT_OUT FLAT_MODES FLAT_CHIP_NETLIST FLAT_CHIP_SPEF} {
+    unset ::env($name)
+  }
+  set summary [expr {[file exists $out/summary.txt] ? [read [open $out/summary.txt]] : ""}]
+  set lines [lsearch -all -inline [split $summary \n] {* hold_wns/*}]
+  if {![llength $lines]} {
+    puts "eco_clock: flat hold at fast could not be read, see $::env(LOG_DIR)/5_4_clock_flat_hold.log"
+  }
+  foreach line $lines {
+    puts "eco_clock: flat hold, round $round: $line"
+  }
+}
+
 set chain_cells 0
 set split_groups 0
 set padding_cells 0
@@ -261,9 +303,12 @@ for {set round 1} {1} {incr round} {
   # for a bank). Those cells become plain buffers here, and the padding
   # below sets every branch again. They are swapped rather than removed,
   # since removing a buffer stops the incremental global router (GRT-0703).
+  # The cells that balanced the three roots' mean arrivals go the same way:
+  # on the clk_core root they delay every partition pin as well, and in one
+  # build three of them (0.59 ns) made that the latest branch.
   if {$round == 1} {
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
-    foreach cell [get_cells -quiet {registers_skew_* sram_skew_*}] {
+    foreach cell [get_cells -quiet {registers_skew_* sram_skew_* clk_core_balance_* clk_link_balance_* clk_cfg_balance_*}] {
       set inst [$block findInst [get_full_name $cell]]
       $inst swapMaster $buffer_master
       lappend swapped [$inst getName]
@@ -281,9 +326,25 @@ for {set round 1} {1} {incr round} {
   # only what fell short of it, since chasing the latest sink of each round
   # let every overshoot pull all other branches up after it. Every gap is
   # taken before the first edit, since an edited net loses its extracted
-  # parasitics.
+  # parasitics. The partitions count at their real arrival for the target,
+  # and a lockup latch not at all: one latch, 0.11 ns behind its own leaf's
+  # flops by the clock's duty cycle, set the target for every branch in one
+  # build.
   if {$round == 1} {
-    set target $latest
+    set target ""
+    dict for {name entry} $sinks {
+      if {[lindex $entry 0] eq "fall"} {
+        continue
+      }
+      set arrival [sink_arrival $sinks $name]
+      if {[regexp {^u_port[0-9]+/clk_(core|link|cfg)$} $name]} {
+        set arrival [expr {$arrival - $partition_lead}]
+      }
+      if {$target eq "" || $arrival > $target} {
+        set target $arrival
+      }
+    }
+    puts [format "eco_clock: target %.3f ns at slow" $target]
   }
   set partition_latest {}
   dict for {name entry} $sinks {
@@ -333,6 +394,7 @@ for {set round 1} {1} {incr round} {
   puts "eco_clock: round $round, [dict size $gaps] groups early against [format %.3f $target] ns, in shift early behind {$early_muxes}, late behind {$late_muxes}"
 
   if {![dict size $gaps] && ![llength $early_muxes]} {
+    flat_hold $round
     break
   }
   if {$round == $max_rounds || [llength $late_muxes]} {

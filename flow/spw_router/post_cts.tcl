@@ -33,14 +33,18 @@ if {[llength $dividers] != 2} {
 estimate_parasitics -placement
 
 # Divided clocks against clk_core
-# Delay cells at the root of every early tree bring its registers' mean
+# Delay cells at the root of an early divided tree bring its registers' mean
 # arrival at the slow corner to the latest of the three, so that crossings
-# see little skew. On the clk_core root the dividers stay ahead of them.
+# see little skew. The clk_core root is left alone: cells there delay every
+# partition pin and the dividers' own clock too, and in one build three of
+# them put 0.59 ns on the whole chip's insertion. The register trees are
+# brought to the partitions' flops further down in any case.
 set roots {
   clk_core u_clk_rst_ctrl.u_mux_core.u_cell
   clk_link u_clk_rst_ctrl.u_mux_link.u_cell
   clk_cfg u_clk_rst_ctrl.u_mux_cfg.u_cell
 }
+set balanced_roots [lrange $roots 2 end]
 proc clock_means {roots} {
   set means {}
   foreach {clock root} $roots {
@@ -54,7 +58,7 @@ puts "post_cts: mean register arrival at slow before balancing: $means"
 set latest [tcl::mathfunc::max {*}[dict values $means]]
 set added 0
 set dbu [$block getDbUnitsPerMicron]
-foreach {clock root} $roots {
+foreach {clock root} $balanced_roots {
   for {set round 0} {$round < 12} {incr round} {
     set gap [expr {$latest - [dict get [clock_means $roots] $clock]}]
     if {$gap < 0.08} {
