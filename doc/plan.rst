@@ -79,8 +79,12 @@ arrival of the clock at every register clock pin of the domain (the
 partitions' flops included), at one corner and with the derates of that
 corner's analysis, and report the spread between the earliest and the latest.
 The two divider flops sit at the root and drive clocks, so they are left out
-in both modes. An SRAM clock pin is planned 0.4 ns ahead of the flops, for the
-SRAM's hold times of up to 1.0 ns, so it counts with 0.4 ns added. Between
+in both modes. The top's tree leads each of its SRAM clock pins by 0.4 ns, for
+the SRAM's hold times of up to 1.0 ns, so such a pin counts with 0.4 ns added.
+Each partition's tree balances its receive SRAM with its flops, and the
+partition closes that SRAM's hold with its own margin, so that pin counts as
+it arrives. A sink counts by its active edge: lockup latches and
+falling-edge flops by the clock's falling edge. Between
 ``clk_core`` and a divided clock, the skew is the capture arrival less the
 launch arrival on every register-to-register path between the two. Every
 figure must stay within 0.7 ns at the slow and the fast corner. In shift,
@@ -145,6 +149,16 @@ so a faster ``Sin`` pad counts against the lead.
 
 In scan shift (``test_mode`` = 1) every clock mux selects ``clk_scan``, each
 ``rx_clk`` included, and every domain reset comes straight from ``rst_n``.
+The ``clk_scan`` pad's output falls about 0.6 ns later than it rises at slow,
+and the trees add about 0.2 ns, so without a fix the lockup latches and
+falling-edge flops of the partitions, which count by the falling edge, come
+0.85 ns after their rising-edge flops. The flow puts a NAND4 and a NOR4 with
+their inputs tied behind the pad (``flow/spw_router/scan_clock.tcl``). Each
+pulls up through four transistors in series, so the pair delays the rising
+edge by about 0.5 ns more than the falling one at slow and 0.2 ns at fast,
+scaling with the pad. For the same reason no lockup latch of the top is
+clocked by ``clk_core``, whose pad has the same distortion: the top's chains
+visit the ``clk_core`` flops last.
 
 Clock and period summary:
 
@@ -354,8 +368,8 @@ nominal boxes above. It holds the outline (die against the goal, every space aro
 kept corner's proportions), the top's utilization to 52% within five points,
 and every region under the 70% that routes.
 
-Power
------
+Supply network
+--------------
 
 Partitions route Metal1 to Metal4 and carry Metal5 and TopMetal1 straps, with
 Metal5 crossing the SRAM's Metal4 supply pins, and supply pins on TopMetal1. The
@@ -415,6 +429,94 @@ cycles. With all four links loaded both ways, each output also sends one FCT
 take 84 cycles, 10.5 a character. The workload figure ``link_cycles_per_char``
 counts FCTs, time-codes and end markers as used line time, so it is 10.0 when
 the line never idles with data waiting.
+
+Power
+-----
+
+The design has no clock gates. A register that holds its value under an
+enable takes every edge of its clock and reloads itself through a hold mux,
+and that is where most of the power goes. On its workload at typical the
+partition draws 28.89 mW, of which the clock tree takes 15.45 mW and the
+flops 11.84 mW, nearly all of it at their clock pins. The transmit-buffer
+store alone, 1,944 flops on ``clk_core``, takes 9.13 mW in its flops and
+6.94 mW of the leaf buffers that clock them, although each of its 216
+entries is written only once in about 7,300 cycles. The figures of this
+section are from run power-before, which read the sign-off power results of
+release 1.2 (commit 43b8e14).
+
+=============================== ========
+Part of ``spw_port``            mW
+=============================== ========
+clock tree                      15.45
+flops with an enable            10.43
+(of which the store)            (9.13)
+flops without an enable         1.42
+receive-buffer SRAM             1.31
+other cells                     0.29
+total                           28.89
+=============================== ========
+
+The chip counts each partition at the power of its own run, so 115.56 mW of
+its 164.67 mW are the four partitions, and its clock figure of 21.43 mW is
+the top's own tree. A saving in the partition therefore moves the chip's
+figure by four times as much.
+
+We gate by enable group. Each group gets one ``sg13g2_slgcp_1`` for every
+eight flops or fewer, because the kit's Liberty allows eight loads on a net,
+and the gate's test enable is ``scan_en`` as described under Scan. The kit marks
+the gate ``dont_use``, so the flow must allow it.
+
+================================= ===== ======= ===== =============
+Register                          Clock Enables Gates Saving (mW)
+================================= ===== ======= ===== =============
+``u_txbuf.store`` (per partition) core  216     432   13.61
+``u_rmap_port0.cmd_mem``          core  16      32    1.09
+``u_rmap_port0.reply_mem``        cfg   16      32    0.29
+``u_pktmem.scrub_fix``            core  1       4     0.27
+``u_pktmem.mem_rdata``            core  1       4     0.27
+``u_rmap_target.reply_address``   cfg   1       12    0.20
+``u_tc_ctrl.pending_data``        link  4       4     0.17
+================================= ===== ======= ===== =============
+
+Each store entry gets two gates, for five and four bits, both enabled by the
+AND of the entry's registered row and column selects, so the enable still
+starts at flops. The store's hold muxes (3,888 cells, 31,700 um2) go, and the
+gates take 13,300 um2. Note that a store flop then takes ``put_char``
+directly behind a clock made later by the gate, so its hold margin shrinks.
+
+The configuration fan-out (``u_cfg_regs``), the staging commit
+(``u_rmap_target.u_staging``) and the switch grant (``u_switch.u_alloc``)
+stay ungated, because their enables lie on paths of known timing risk: the
+7.5 ns crossings from ``clk_cfg`` and the grant of all five outputs in one
+cycle. The other enabled registers are not gated either. In the partition
+each of them draws under 0.3 mW with its leaf buffers, at the top the rest
+would save at most 3.68 mW together, and their enables were not measured.
+
+SRAM clocks stay ungated. The SRAMs' Liberty counts clock power on every
+edge unless MEN, WEN and REN are all low. Our wrappers drive REN as the
+inverse of the write, and port A of the receive buffer keeps WEN high, so a
+disabled macro still takes 0.30 to 0.50 pJ a clock edge. That comes to
+0.39 mW for the top's ten SRAMs and 0.06 mW for each receive buffer. Gates
+would save about 0.5 mW in the chip, too little for a gate in a branch that
+is planned 0.4 ns ahead of the flops and feeds a read path without margin.
+Holding WEN and REN low while MEN is low would save the same without a gate,
+and the wrappers do not do it yet.
+
+======================= ======== =========== ==========
+Level                   Now (mW) Saving (mW) After (mW)
+======================= ======== =========== ==========
+``spw_port``            28.89    13.61       15.28
+top cells of the chip   49.11    2.30        46.81
+chip, 4 x 13.61 + 2.30  164.67   56.72       107.95
+======================= ======== =========== ==========
+
+Each saving is an upper bound: the gated flops' clock pins, their hold muxes
+and their share of the leaf buffers (the tree's dummy loads included), less
+each gate's own clock pin and one leaf share for it, with the enables never
+asserted. A store entry is written once in about 7,300 cycles in the
+partition's workload and once in about 5,300 in the chip's, which changes the
+figure by less than 0.01 mW. The upper levels of the tree are taken as
+unchanged, although they shrink with the leaves they drive.
 
 Engineering changes
 -------------------

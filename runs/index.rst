@@ -286,6 +286,8 @@ Records:
   level in shift, and the clk_link branch late in shift).
 * ``release-1.2.rst``: release 1.2, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with flat hold met in both modes.
+* ``power-before.rst``: where the power of release 1.2 goes without clock
+  gates, and the bound on the saving from gating the transmit-buffer store.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five
