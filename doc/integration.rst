@@ -587,6 +587,83 @@ both levels and the partition's shift file source ``/opt/signoff/sdc.tcl`` for
 ``at_mean_arrival``, which counts a port's budget from the mean clock arrival at
 the registers, so they are read where the sign-off tool is installed.
 
+Hand-off views
+--------------
+
+``make views`` brings both levels up to date, as ``make signoff`` does, and
+then runs ``scripts/write_views.sh``. The script empties ``build/views/``,
+writes the files below into it and checks each one as it is written. Every
+check runs, and when a view can't be written or a check fails, the script
+lists the reasons and exits non-zero. ``MANIFEST`` is written last, and only
+when every check passed. With both levels built, a run takes one to two
+minutes, about 30 seconds of it in the six extractions.
+``scripts/write_views.sh --check`` checks a folder that is already written,
+and ``PORT_BUILD``, ``CHIP_BUILD`` and ``VIEWS_DIR`` point the script at other
+build and output folders. Every view was written and checked on the layouts
+of runs port-route-7 and chip-route-7 (GDS of 47b96b4), in run chip-route-8,
+and from an empty build in run release-1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``build/views/``
+     - Content
+     - Checked against
+   * - ``spw_router.gds``
+     - chip GDS with seal ring and fill, the partitions' GDS inside
+     - die of the chip's DEF, EdgeSeal ring inside the die, fill on Activ,
+       GatPoly and Metal1 to TopMetal2, every ``spw_port`` cell equal to the
+       partition's own GDS
+   * - ``spw_port.lef``
+     - partition abstract
+     - partition GDS (die, every pin as a pin shape with its label,
+       obstructions over all of Metal1 to Metal4) and netlist ports
+   * - ``spw_port_slow.lib``, ``spw_port_typ.lib``, ``spw_port_fast.lib``
+     - partition timing at 1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and
+       -40 C
+     - netlist ports (names, directions, bus widths), corner, written from the
+       routed extraction
+   * - ``spw_port.v``, ``spw_router.v``
+     - final netlist of each level
+     - the flow's ``results/6_final.v``, which must be the same apart from the
+       antenna diodes
+   * - ``spw_port_slow.spef``, ``spw_port_typ.spef``, ``spw_port_fast.spef``,
+       ``spw_router_slow.spef``, ``spw_router_typ.spef``,
+       ``spw_router_fast.spef``
+     - parasitics of each level, slow with maximum RC, typical, fast with
+       minimum RC
+     - netlist (a ``*D_NET`` for every net with a load, no unknown name, read
+       without messages), scale against typical
+   * - ``constraints/spw_port_func.sdc``, ``constraints/spw_port_shift.sdc``,
+       ``constraints/spw_router_func.sdc``,
+       ``constraints/spw_router_shift.sdc``
+     - SDC of both modes of each level
+     - the files that ``signoff/spw_port.toml`` and ``signoff/spw_router.toml``
+       read, read into the netlist without messages
+   * - ``MANIFEST``
+     - one line per file with its sha256, size in bytes and path
+     - every file of the folder
+
+OpenRCX extracts the SPEF files from each level's ``6_final.odb`` with the
+platform's rules, which hold a typical model only. Against its nominal rule
+set, the kit's maximum and minimum sets scale wire resistance by 1.17 and
+0.83, and capacitance by at most 1.21 and at least 0.81 on Metal2 to Metal5.
+We apply those four factors to the typical extraction for the slow and fast
+files.
+
+The netlists are written again from the final databases, because the flow's
+``6_final.v`` leaves out the antenna diodes that the extraction places in its
+RC networks. Read with that file, the partition's SPEF names its 45 diodes as
+unknown instances, and two drivers lose the path to a load behind a diode.
+
+Up to run chip-route-9 the chip's 33 port nets had no wire, since port, pad
+pin and bond pad overlapped, so they had no ``*D_NET``. The check accepts that
+for ports only. The pad ring of f016085 gives each of them a strip from its
+bond pad to its pad. The partition Liberty lists ``VDD`` and ``VSS`` as inputs
+without load or arcs. The SDC views are copies of the constraint files
+described under Modes and constraints, so those that source
+``/opt/signoff/sdc.tcl`` read only where the sign-off is installed.
+
 Open items
 ----------
 

@@ -227,5 +227,8 @@ off. What stays open is listed in ``signoff/pending``: hold at the four
 ``spw_din`` partition inputs and on three shift paths at fast, and the
 routing top-layer item, which ``scripts/check_top_layer.tcl`` stands in for.
 
+``.ci/run`` passed on clean clones of f4b1d6b and 47b96b4 in 17 and 19
+minutes, beside this run's chip stages.
+
 Not run on this layout: ``make signoff`` from a clean clone, and the chip's
 ``--release`` run, which cannot pass while items are open.

@@ -184,6 +184,12 @@ judged for every receive clock and for ``clk_scan`` (ns):
      - +0.100 / +0.151 slow, +0.002 / +0.031 fast
      - -0.011 / +0.115 slow, -0.127 / -0.053 fast
 
+Not in the table, at slow: setup on ``clk_cfg`` +0.356 ns, insertion 5.09 ns
+for ``clk_link``, 5.16 ns for ``clk_cfg`` and 5.39 ns for the receive clocks,
+and skew 0.612 ns within ``clk_link`` and 0.466 ns within ``clk_cfg`` (0.456
+and 0.490 ns at fast). Dout-Sout skew at slow is 0.192 ns on like edges and
+0.605 ns for a rise against a fall (limit 1.0).
+
 The link inputs meet every new figure. The clock balancing halved the skew
 within ``clk_core`` and took the crossing skew within limits, but 0.792 ns at
 slow is still over, and the shift hold that was 0.889 ns short inside the
@@ -278,10 +284,11 @@ the instances that it puts in the clock group:
      - 52.30 mW
 
 The project's other checks passed: ``scripts/check_cells.tcl`` (79,680 cells
-placed, 14 SRAMs, utilization within the regions' limits),
-``scripts/check_top_layer.tcl`` and ``scripts/check_ir.sh`` (1.642% VDD at the
-chip, 1.949% across the levels). The scan shift passed on all six chains and
-the four-state reset check from X, all-ones and all-zeros starts.
+placed, 18,056 of them on the top, 14 SRAMs, utilization within the regions'
+limits), ``scripts/check_top_layer.tcl`` and ``scripts/check_ir.sh`` (1.642%
+VDD and 1.35% VSS at the chip, 1.949% across the levels). The scan shift
+passed on all six chains (14,663 bits) and the four-state reset check from X,
+all-ones and all-zeros starts.
 ``scripts/write_views.sh`` wrote and checked every view.
 
 Run times
@@ -295,6 +302,9 @@ in three rounds, ECO 43 min (38 of it in the detailed route), final report
 constraint trials of this change and took 16 optimization rounds against 7 in
 chip-route-7. The clock balancing and ECO stages each had to start again once
 (the antenna rounds and the port lookup above). Eight threads a stage.
+
+``.ci/run`` passed on clean clones of 7e1e81a in 32 minutes, beside this
+run's chip flow, and of 40835ab in 29 minutes, beside its sign-off.
 
 Check of the platform RC (run chip-route-9, stopped after the clock balancing)
 -----------------------------------------------------------------------------

@@ -147,8 +147,11 @@ Flat timing
 
 The other skews within 0.7 ns at slow: clk_link 0.552, clk_cfg 0.247,
 rx_clk1 to rx_clk4 0.336 to 0.366, clk_core to clk_link 0.327, clk_core to
-clk_cfg 0.372. Edge spacing 9.04 ns at every corner. Dout-Sout skew at slow
-0.192 ns on like edges and 0.605 ns rise against fall (limit 1.0).
+clk_cfg 0.372. At fast they are 0.437, 0.299, 0.125, 0.196 and 0.226. Edge
+spacing 9.04 ns at every corner. Dout-Sout skew at slow 0.192 ns on like
+edges and 0.605 ns rise against fall (limit 1.0). Also at slow, setup on
+clk_cfg is +0.337 ns, func hold +0.089 ns, and insertion 4.03 ns for
+clk_link, 3.94 ns for clk_cfg and 5.62 ns at most for the receive clocks.
 
 Both hold misses are paths inside a partition between two of its clock pins,
 which the chip drives from different trees. In shift at fast,
@@ -164,9 +167,13 @@ two partition pins 0.39 ns apart.
 Other checks
 ------------
 
-``scripts/check_ir.sh``: 1.636% VDD at the chip and 1.943% across the levels
-(limit 2.0% and 3%). ``scripts/check_cells.tcl`` and
-``scripts/check_top_layer.tcl`` passed. ``scripts/scan_shift.sh`` passed on all six chains (14,663 bits).
+``scripts/check_ir.sh``: 1.636% VDD and 1.34% VSS at the chip and 1.943%
+across the levels (limit 2.0% and 3%). ``scripts/check_cells.tcl`` and
+``scripts/check_top_layer.tcl`` passed. ``scripts/scan_shift.sh`` passed on
+all six chains (14,663 bits). The sign-off bench passed 16 of 16.
+
+``.ci/run`` passed on a clean clone of f016085 in 27 minutes, beside this
+run's ECO stage.
 
 Run times
 ---------

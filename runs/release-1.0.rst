@@ -15,7 +15,7 @@ Runs, in the clone:
   a folder of its own, started once the views were written and run beside
   the sign-off runs of ``make signoff``.
 * ``.ci/run`` on a second clean clone of the same commit, beside the first
-  half hour of the build.
+  half hour of the build. It passed in 28 minutes.
 
 Build times
 -----------
@@ -138,8 +138,8 @@ which the README now gives from this run: the partition's branch coverage,
 given as 97.6%, is 97.3% in both sign-off runs of the partition (lines 98.8%
 as given); and the chip's core height, given as 2,200.8 um (the floorplan's
 setting), is 2,199.96 um over its rows in both the sign-off report and
-``check_cells.tcl``. The README's release section and its open
-list were written from this run.
+``check_cells.tcl`` (rows of 2,311.68 x 2,199.96 um, 5,085,604 um2). The
+README's release section and its open list were written from this run.
 
 Open at the release
 -------------------

@@ -5,7 +5,8 @@ Commit: 80ce26c. The build started empty: a clean clone of that commit, with
 an empty HOME and a minimal environment (PATH, FLOW_HOME, PDK_ROOT,
 PYTHON_EXE, LANG), on this machine with no earlier results. Eight threads a
 flow stage, six jobs a sign-off run. ``make signoff`` ran alone from 09:31 to
-13:56 (265 min). ``make release`` started after it, in the same clone.
+13:56 on 2026-12-22 (265 min). ``make release`` started after it, in the same
+clone.
 
 This is the first whole build with the pad ring of f016085 (bond pads 7 um
 off their pads, bridged on Metal2 to Metal5).

@@ -12,6 +12,11 @@ The release differs from run chip-route-10 (commit 2dd5152) only in the
 routed clock balancing: each partition's three clock pins are held within
 0.10 ns of its latest one, and in shift the clk_link branch may lag the
 clk_core flops by up to 0.15 ns (finding L4 of the design review).
+Against release 1.1 (80ce26c) the only flow file changed is
+``flow/spw_router/eco_clock.tcl``, which also carries the 0.25 ns lead of the
+receive branches in shift from run chip-route-10. The other files changed
+between the two commits are the README, the integration notes, the run
+records and ``signoff/pending`` (``git diff --stat 80ce26c 43b8e14``).
 
 Build times
 -----------
