@@ -315,7 +315,17 @@ dict for {corner by_mode} $before {
     }
   }
 }
+#
+# A delay cell on such a path cannot be sped up by a buffer. It is swapped
+# for a faster one where the hold through it keeps the margin with the
+# saving taken off: in one build the tree stage's hold repair put a 0.62 ns
+# cell on the trunk of the switch reset, whose recovery then missed by
+# 0.27 ns at slow, and a buffer behind it for each of 100 endpoints made
+# that -3.4 ns. Each driver is buffered and each cell swapped once.
+set faster_delay {sg13g2_dlygate4sd3_1 {sg13g2_dlygate4sd1_1 0.40} sg13g2_dlygate4sd1_1 {sg13g2_buf_2 0.12}}
 set setup_cells 0
+set setup_swaps 0
+set setup_nets {}
 dict for {endpoint slack} $late {
   set target [get_pins -quiet $endpoint]
   if {$target eq ""} {
@@ -324,23 +334,48 @@ dict for {endpoint slack} $late {
   set path [lindex [find_timing_paths -path_delay max -to $target] 0]
   set slowest ""
   set longest 0.5
+  set delay_pin ""
+  set delay_longest 0.0
   set previous ""
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     set arrival [get_property $point arrival]
-    if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"
-        && [string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]
-        && ![string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]
-        && $arrival - $previous > $longest} {
-      set slowest $pin
-      set longest [expr {$arrival - $previous}]
+    if {$previous ne "" && ![$pin is_top_level_port] && [get_property $pin direction] eq "output"} {
+      set master [get_property [get_cells -of_objects $pin] ref_name]
+      if {[dict exists $faster_delay $master]} {
+        if {$arrival - $previous > $delay_longest} {
+          set delay_pin $pin
+          set delay_longest [expr {$arrival - $previous}]
+        }
+      } elseif {[string match sg13g2_* $master] && ![string match sg13g2_IOPad* $master] && $arrival - $previous > $longest} {
+        set slowest $pin
+        set longest [expr {$arrival - $previous}]
+      }
     }
     set previous $arrival
   }
+  if {$delay_pin ne ""} {
+    set cell [get_cells -of_objects $delay_pin]
+    set inst [$block findInst [get_full_name $cell]]
+    lassign [dict get $faster_delay [[$inst getMaster] getName]] faster saving
+    set hold_path [lindex [find_timing_paths -path_delay min -through $delay_pin] 0]
+    set hold [expr {$hold_path eq "" ? -1e30 : [get_property $hold_path slack]}]
+    if {![dict exists $setup_nets [get_full_name $cell]] && $hold - $saving >= $hold_margin} {
+      dict set setup_nets [get_full_name $cell] 1
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      incr setup_swaps
+      puts "eco: $endpoint at [format %.3f $slack] ns of setup, [get_full_name $cell] ([format %.2f $delay_longest] ns, hold [format %.3f $hold] ns) made $faster"
+      continue
+    }
+  }
   if {$slowest eq ""} {
-    puts "eco: $endpoint at [format %.3f $slack] ns of setup, with no stage over 0.5 ns"
+    puts "eco: $endpoint at [format %.3f $slack] ns of setup, with no stage over 0.5 ns to buffer"
     continue
   }
+  if {[dict exists $setup_nets [get_full_name $slowest]]} {
+    continue
+  }
+  dict set setup_nets [get_full_name $slowest] 1
   set box [[sta::sta_to_db_pin $slowest] getBBox]
   incr setup_cells
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $slowest] \
@@ -587,7 +622,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-puts "eco: $added cells added ($shift_cells delay cells for shift, $electrical_cells buffers for slew and capacitance, $setup_cells for setup, $hold_cells delay cells after repair_timing)"
+puts "eco: $added cells added ($shift_cells delay cells for shift, $electrical_cells buffers for slew and capacitance, $setup_cells for setup, $hold_cells delay cells after repair_timing), $setup_swaps delay cells made faster for setup"
 puts "eco: detailed route ended with $violations violations"
 puts [format "%-6s %-6s %17s %17s %17s %17s" corner mode "setup (ns)" "hold (ns)" "slew (ns)" "cap (pF)"]
 set misses {}

@@ -276,6 +276,10 @@ proc flat_hold {round} {
   }
 }
 
+# Savings counted for a swap, from dlygate4sd3 to dlygate4sd1 and from
+# dlygate4sd1 to buf_4, at the slow corner
+set trim_saving {sg13g2_dlygate4sd3_1 0.40 sg13g2_dlygate4sd1_1 0.10}
+set trimmed_cells 0
 set chain_cells 0
 set split_groups 0
 set padding_cells 0
@@ -372,6 +376,53 @@ for {set round 1} {1} {incr round} {
     }
   }
 
+  # Late groups
+  # A chain is sized on nets that the edit has left without parasitics, and
+  # routed it can come out much longer: in one build a dlygate4sd1 behind a
+  # leaf took 0.45 ns where 0.22 ns was counted, and a top register came
+  # 0.54 ns over the target. From the second round on, a group more than
+  # half the window over the target gets the slowest cells of its own
+  # padding swapped for faster ones, while the saving stays within its
+  # excess. Groups with a partition pin are left alone, so that each
+  # partition's pins stay together, and so are latches, which share their
+  # leaf's chain with its flops.
+  set trims {}
+  if {$round > 1} {
+    dict for {key names} [sink_groups $sinks] {
+      if {[lsearch -regexp $names {^u_port[0-9]+/}] >= 0 || [lindex $key 1] eq "fall"} {
+        continue
+      }
+      set excess [expr {[tcl::mathfunc::max {*}[lmap name $names {sink_arrival $sinks $name}]] - $target}]
+      if {$excess < $window / 2.0} {
+        continue
+      }
+      set chain {}
+      set current [$block findInst [lindex $key 0]]
+      while {[set input [$current findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+        set upstream [[$input getNet] getFirstOutput]
+        if {$upstream eq "NULL" || ![string match clock_pad_* [[$upstream getInst] getName]]} {
+          break
+        }
+        set current [$upstream getInst]
+        lappend chain $current
+      }
+      set saved 0.0
+      set swaps {}
+      foreach inst [lsort -command {apply {{a b} {
+          expr {[dict get $::trim_saving [[$b getMaster] getName]] > [dict get $::trim_saving [[$a getMaster] getName]] ? 1 : -1}}}} \
+          [lsearch -all -inline -not [lmap inst $chain {expr {[dict exists $::trim_saving [[$inst getMaster] getName]] ? $inst : ""}}] {}]] {
+        set saving [dict get $::trim_saving [[$inst getMaster] getName]]
+        if {$saved + $saving <= $excess - $window / 4.0} {
+          lappend swaps $inst
+          set saved [expr {$saved + $saving}]
+        }
+      }
+      if {[llength $swaps]} {
+        dict set trims $key [list $excess $saved $swaps]
+      }
+    }
+  }
+
   # Shift gaps
   set padding {}
   dict for {key entry} $gaps {
@@ -393,11 +444,14 @@ for {set round 1} {1} {incr round} {
   }
   puts "eco_clock: round $round, [dict size $gaps] groups early against [format %.3f $target] ns, in shift early behind {$early_muxes}, late behind {$late_muxes}"
 
-  if {![dict size $gaps] && ![llength $early_muxes]} {
+  if {[dict size $trims]} {
+    puts "eco_clock: round $round, [dict size $trims] groups late against [format %.3f $target] ns"
+  }
+  if {![dict size $gaps] && ![llength $early_muxes] && (![dict size $trims] || $round == $max_rounds)} {
     flat_hold $round
     break
   }
-  if {$round == $max_rounds || [llength $late_muxes]} {
+  if {($round == $max_rounds && ([dict size $gaps] || [llength $early_muxes])) || [llength $late_muxes]} {
     dict for {key entry} $gaps {
       puts [format "eco_clock: %s (%s edge) %.3f ns short for %s" {*}$key [lindex $entry 0] [lindex $entry 1]]
     }
@@ -432,6 +486,18 @@ for {set round 1} {1} {incr round} {
     set chain [delay_chain $input $gap $location clock_pad $threshold]
     incr padding_cells [llength $chain]
     lappend new_cells {*}$chain
+  }
+
+  # Swaps for late groups
+  set faster_master {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+  dict for {key entry} $trims {
+    lassign $entry excess saved swaps
+    foreach inst $swaps {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $faster_master [[$inst getMaster] getName]]]
+      lappend new_cells [$inst getName]
+      incr trimmed_cells
+    }
+    puts [format "eco_clock: %s (%s edge) %.3f ns late, %d cells made faster for %.2f ns" {*}$key $excess [llength $swaps] $saved]
   }
 
   # Clock muxes in shift
@@ -502,8 +568,8 @@ dict for {mux gap} [dict get $shift_gap fast] {
     error [format "eco_clock: the flops behind %s and the clk_core flops %.3f ns apart in shift at the fast corner" $mux $gap]
   }
 }
-puts [format "eco_clock: settled in round %d, %d sinks at slow %.3f to %.3f ns, %d cells added, %d s" \
-  $round [dict size $sinks] $earliest $latest [expr {$split_groups + $padding_cells + $shift_cells}] [expr {[clock seconds] - $stage_start}]]
+puts [format "eco_clock: settled in round %d, %d sinks at slow %.3f to %.3f ns, %d cells added, %d made faster, %d s" \
+  $round [dict size $sinks] $earliest $latest [expr {$split_groups + $padding_cells + $shift_cells}] $trimmed_cells [expr {[clock seconds] - $stage_start}]]
 
 filler_placement $::env(FILL_CELLS)
 check_placement
