@@ -243,3 +243,79 @@ sign-off.
        and +0.006 ns in shift at fast. Release 1.2 (commit 43b8e14, sign-off
        extraction): met in both modes at every corner, +0.003 ns in func
        and +0.007 ns in shift at fast (closed, with thin margins)
+
+Findings on release 1.2
+-----------------------
+
+A reading of release 1.2's records, scripts and README found four more
+(R16 to R19). Each is closed by a flow run, a figure of
+``scripts/flat_timing.sh`` or a check of the build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R16
+     - The ``clk_scan`` pad's output falls 0.66 ns later than it rises at
+       slow, and in shift the partitions' lockup latches and falling-edge
+       flops came 0.85 ns after their rising-edge flops. On every path
+       between the two kinds that distortion is real skew, and it set the
+       1.018 ns ``clk_scan`` figure of release 1.2.
+     - medium
+     - A NAND4 and a NOR4 with tied inputs behind the pad delay the rising
+       edge by 0.53, 0.33 and 0.22 ns more than the falling one at slow,
+       typical and fast (``flow/spw_router/scan_clock.tcl``). The top's
+       chains visit the ``clk_core`` flops last, so that no lockup latch
+       sits on ``clk_core``, whose own pad has the same distortion.
+       ``scripts/flat_timing.sh`` prints both edges' spread and the
+       duty-cycle distortion at the sinks for every clock.
+     - ``scripts/flat_timing.sh``: ``clk_scan`` skew and insertion at slow,
+       typical and fast. Release 1.3 (sign-off extraction): 0.593, 0.488 and 0.511 ns at
+       slow, typical and fast (1.018, 0.674 and 0.599 in release 1.2),
+       insertion 5.665 ns at slow, duty-cycle distortion at the sinks 0.248,
+       0.181 and 0.109 ns (0.853, 0.575 and 0.366) (closed)
+   * - R17
+     - ``clk_core`` skew was 0.712 ns at slow. The judged latest sink was
+       ``u_port3``'s receive SRAM, counted with the 0.4 ns lead that only the
+       top's tree gives its SRAMs, and the routed balancing settled its own
+       groups in a 0.41 ns window. The thinnest flat hold paths, +0.003 and
+       +0.007 ns at fast, ran between a partition's own clocks, which the
+       chip does not hold level.
+     - medium
+     - The flat measure counts a partition's receive SRAM as it arrives. The
+       partition's constraints give hold between its three clocks 0.10 ns
+       more uncertainty, and its receive crossings the shift offsets of its
+       ``rx_clk`` pin. The routed balancing swaps the tree stage's root
+       cells too, takes its target from registers and pins on their rising
+       edge, aims the partitions 0.10 ns ahead for the link outputs, swaps
+       faster cells into late groups' chains, and reports flat hold at fast
+       after its last round.
+     - ``scripts/flat_timing.sh``: skew within ``clk_core`` and flat hold
+       at slow, typical and fast. Release 1.3: ``clk_core`` 0.361, 0.331 and 0.363 ns
+       (0.712 at slow in release 1.2); flat hold at fast -0.022 ns in func and
+       -0.018 ns in shift at the staging SRAM's inputs and
+       ``u_port3/sts_link_state[2]``, where sign-off meets +0.021 ns (skew
+       closed, flat hold open)
+   * - R18
+     - The README held the log of three releases in 24 kB, and its target
+       table gave runs chip-route-8 and chip-route-9 rather than the release.
+     - low
+     - The README is about two pages, with one table of targets against
+       the release's figures. Release histories are in the run records and
+       the hand-off detail in the integration notes.
+     - README of release 1.3 (about 9.7 kB), figures of run release-1.3
+   * - R19
+     - The build's stage stamps hashed absolute paths, so only the checkout
+       that made a build could reuse it.
+     - low
+     - Stamps hash the content of each stage's inputs with their paths
+       relative to the repository and the PDK.
+     - Two checkouts in different folders gave equal stamps for the
+       partition's synthesis and floorplan, and copies of a finished build
+       in other folders ran only the stages whose inputs changed (the trials
+       of run chip-route-11)

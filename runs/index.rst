@@ -255,6 +255,24 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS 26 of 26
      - same die; 2 h 7 min from an empty build; balancing 767 cells
+   * - chip-route-11
+     - 43b8e14 + the flow of 789b431 to 3fa3c48 (copies of release 1.2's build)
+     - clk_scan duty-cycle cells, partition hold margin between its clocks, tree-stage and routed balancing changes, ECO setup step; four trials to the ECO, flat timing on nominal RC
+     - ECO link outputs -0.264 (trial A), +0.045 (trial C), -0.195 (trial D) at slow
+     - 0
+     - ECO met at every corner in trial C (+0.021 fast); flat -0.054 (fast, trial C)
+     - 0
+     - not run
+     - same die; balancing 1,079 to 1,544 cells
+   * - release-1.3
+     - a7f132b (clean clone)
+     - ``make views``, ``make signoff`` and ``make release`` from an empty build: partition SIGNOFF PASS in both; chip SIGNOFF OPEN (whole run, top-layer row only) and FAIL (``--release``, routing and record); own checks miss 3 flat figures (setup and hold)
+     - sign-off link +0.045 (slow), +0.232 (fast); flat link -0.038, core +0.097 (slow)
+     - 0
+     - sign-off met in both modes at every corner (+0.021 fast); flat -0.022 func and -0.018 shift (fast)
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; 2 h 16 min from an empty build; balancing 1,239 cells
 
 Records:
 
@@ -286,6 +304,11 @@ Records:
   level in shift, and the clk_link branch late in shift).
 * ``release-1.2.rst``: release 1.2, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with flat hold met in both modes.
+* ``chip-route-11.rst``: trials for release 1.3: the clk_scan duty-cycle
+  cells, the partition's hold margin, the tree stage's root cells, the
+  balancing target and late groups, and the ECO's setup step.
+* ``release-1.3.rst``: release 1.3, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, with every flat skew figure met.
 * ``power-before.rst``: where the power of release 1.2 goes without clock
   gates, and the bound on the saving from gating the transmit-buffer store.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,

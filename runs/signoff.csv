@@ -14,17 +14,17 @@ spw_port,synth_cells,12153
 spw_port,timed_endpoints,11753
 spw_port,wire_length_um,807370
 spw_router,bench_link_cycles_per_char,10
-spw_router,cell_area_um2,393095
+spw_router,cell_area_um2,403261
 spw_router,core_area_um2,5.0856e+06
 spw_router,die_area_um2,8.88925e+06
 spw_router,excepted_endpoints,132
 spw_router,exceptions,19
-spw_router,hold_slack_ns,0.04205
+spw_router,hold_slack_ns,0.020671
 spw_router,max_delays_ns,7.518
 spw_router,multicycles,0
 spw_router,period_ns,7.518
-spw_router,power_mw,164.668
-spw_router,setup_slack_ns,0.089818
+spw_router,power_mw,167.064
+spw_router,setup_slack_ns,0.044569
 spw_router,synth_cells,15332
 spw_router,timed_endpoints,15619
-spw_router,wire_length_um,1.71451e+06
+spw_router,wire_length_um,1.72739e+06
