@@ -1,6 +1,7 @@
 {
   "top": "spw_router",
   "files": [
+    "rtl/lib/clk_gate.v",
     "rtl/lib/clk_mux.v",
     "rtl/lib/clk_xor.v",
     "rtl/lib/rst_sync.v",

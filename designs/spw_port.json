@@ -1,6 +1,7 @@
 {
   "top": "spw_port",
   "files": [
+    "rtl/lib/clk_gate.v",
     "rtl/lib/sync_2ff.v",
     "rtl/lib/rst_sync.v",
     "rtl/lib/secded_enc.v",

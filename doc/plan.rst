@@ -433,19 +433,18 @@ the line never idles with data waiting.
 Power
 -----
 
-The design has no clock gates. A register that holds its value under an
-enable takes every edge of its clock and reloads itself through a hold mux,
-and that is where most of the power goes. On its workload at typical the
-partition draws 28.89 mW, of which the clock tree takes 15.45 mW and the
-flops 11.84 mW, nearly all of it at their clock pins. The transmit-buffer
-store alone, 1,944 flops on ``clk_core``, takes 9.13 mW in its flops and
-6.94 mW of the leaf buffers that clock them, although each of its 216
-entries is written only once in about 7,300 cycles. The figures of this
-section are from run power-before, which read the sign-off power results of
-release 1.2 (commit 43b8e14).
+Without clock gates, a register that holds its value under an enable takes
+every edge of its clock and reloads itself through a hold mux, and that is
+where most of the power went. On its workload at typical the partition drew
+28.89 mW, of which the clock tree took 15.45 mW and the flops 11.84 mW,
+nearly all of it at their clock pins. The transmit-buffer store alone, 1,944
+flops on ``clk_core``, took 9.13 mW in its flops and 6.94 mW of the leaf
+buffers that clocked them, although each of its 216 entries is written only
+once in about 7,300 cycles. These figures are from run power-before, which
+read the sign-off power results of release 1.2 (commit 43b8e14).
 
 =============================== ========
-Part of ``spw_port``            mW
+Part of ``spw_port``, ungated   mW
 =============================== ========
 clock tree                      15.45
 flops with an enable            10.43
@@ -457,40 +456,59 @@ total                           28.89
 =============================== ========
 
 The chip counts each partition at the power of its own run, so 115.56 mW of
-its 164.67 mW are the four partitions, and its clock figure of 21.43 mW is
+its 164.67 mW were the four partitions, and its clock figure of 21.43 mW is
 the top's own tree. A saving in the partition therefore moves the chip's
 figure by four times as much.
 
-We gate by enable group. Each group gets one ``sg13g2_slgcp_1`` for every
-eight flops or fewer, because the kit's Liberty allows eight loads on a net,
-and the gate's test enable is ``scan_en`` as described under Scan. The kit marks
-the gate ``dont_use``, so the flow must allow it.
+Clock gates
+~~~~~~~~~~~
 
-================================= ===== ======= ===== =============
-Register                          Clock Enables Gates Saving (mW)
-================================= ===== ======= ===== =============
+Each port's transmit-buffer store is gated by entry. Every entry has two
+``clk_gate`` wrappers around ``sg13g2_slgcp_1``, one for bits 4:0 and one for
+bits 8:5, because a net may drive at most eight loads. Both take the AND of
+the entry's registered row and column selects as their enable, so the enable
+starts at flops and settles while the clock is high, when the gate's latch is
+closed. The test enable is ``scan_en``, so every flop shifts, and a capture
+cycle exercises the functional enables. The store flops lose their hold
+muxes. The kit marks the gate ``dont_use``, which only keeps synthesis and
+repair from choosing it; the wrapper instantiates it.
+
+================================= ===== ======= ===== ==============
+Register                          Clock Enables Gates Bound (mW)
+================================= ===== ======= ===== ==============
 ``u_txbuf.store`` (per partition) core  216     432   13.61
-``u_rmap_port0.cmd_mem``          core  16      32    1.09
-``u_rmap_port0.reply_mem``        cfg   16      32    0.29
-``u_pktmem.scrub_fix``            core  1       4     0.27
-``u_pktmem.mem_rdata``            core  1       4     0.27
-``u_rmap_target.reply_address``   cfg   1       12    0.20
-``u_tc_ctrl.pending_data``        link  4       4     0.17
-================================= ===== ======= ===== =============
+================================= ===== ======= ===== ==============
 
-Each store entry gets two gates, for five and four bits, both enabled by the
-AND of the entry's registered row and column selects, so the enable still
-starts at flops. The store's hold muxes (3,888 cells, 31,700 um2) go, and the
-gates take 13,300 um2. Note that a store flop then takes ``put_char``
-directly behind a clock made later by the gate, so its hold margin shrinks.
+The bound is the gated flops' clock pins, their hold muxes and their share
+of the leaf buffers, less each gate's own clock pin and one leaf share for
+it, with the enables never asserted (run power-before). It takes the upper
+tree as unchanged, although that tree shrinks with the leaves it drives, so
+the measured saving can exceed it. A store entry is written once in about
+7,300 cycles in the partition's workload and once in about 5,300 in the
+chip's, which changes the figure by less than 0.01 mW.
 
-The configuration fan-out (``u_cfg_regs``), the staging commit
+The tree builder takes a gate's clock pin for a macro sink. Only the clock
+ports' nets get a tree, so no tree is built behind a gate, and the gates are
+clustered in eights like registers. The flops behind one gate are spread
+over the read selects of their bit columns, 120 um apart in the median, so
+each gated net gets a ``sg13g2_buf_4`` at the centre of its flops. The
+register tree of ``clk_core`` is then delayed at its root until the ungated
+flops' mean arrival at the slow corner matches the gated ones'.
+
+Not gated
+~~~~~~~~~
+
+The top's registers stay ungated in this release. Their six candidate groups
+(``u_rmap_port0.cmd_mem`` and ``reply_mem``, ``u_pktmem.scrub_fix`` and
+``mem_rdata``, ``u_rmap_target.reply_address`` and ``u_tc_ctrl.pending_data``,
+88 gates) would save at most 2.30 mW, 1.4% of the chip, while each gate on the
+top's tree would move the balancing target that the link outputs' margin
+follows. The configuration fan-out (``u_cfg_regs``), the staging commit
 (``u_rmap_target.u_staging``) and the switch grant (``u_switch.u_alloc``)
-stay ungated, because their enables lie on paths of known timing risk: the
-7.5 ns crossings from ``clk_cfg`` and the grant of all five outputs in one
-cycle. The other enabled registers are not gated either. In the partition
-each of them draws under 0.3 mW with its leaf buffers, at the top the rest
-would save at most 3.68 mW together, and their enables were not measured.
+stay ungated in any case, because their enables lie on paths of known timing
+risk: the 7.5 ns crossings from ``clk_cfg`` and the grant of all five outputs
+in one cycle. The other enabled registers of the partition each draw under
+0.3 mW with their leaf buffers.
 
 SRAM clocks stay ungated. The SRAMs' Liberty counts clock power on every
 edge unless MEN, WEN and REN are all low. Our wrappers drive REN as the
@@ -502,21 +520,14 @@ is planned 0.4 ns ahead of the flops and feeds a read path without margin.
 Holding WEN and REN low while MEN is low would save the same without a gate,
 and the wrappers do not do it yet.
 
-======================= ======== =========== ==========
-Level                   Now (mW) Saving (mW) After (mW)
-======================= ======== =========== ==========
-``spw_port``            28.89    13.61       15.28
-top cells of the chip   49.11    2.30        46.81
-chip, 4 x 13.61 + 2.30  164.67   56.72       107.95
-======================= ======== =========== ==========
+================= ============ ============ ===============
+Level             Ungated (mW) Saving bound Gated, expected
+================= ============ ============ ===============
+``spw_port``      28.89        13.61        15.28
+chip, 4 x 13.61   164.67       54.44        110.23
+================= ============ ============ ===============
 
-Each saving is an upper bound: the gated flops' clock pins, their hold muxes
-and their share of the leaf buffers (the tree's dummy loads included), less
-each gate's own clock pin and one leaf share for it, with the enables never
-asserted. A store entry is written once in about 7,300 cycles in the
-partition's workload and once in about 5,300 in the chip's, which changes the
-figure by less than 0.01 mW. The upper levels of the tree are taken as
-unchanged, although they shrink with the leaves they drive.
+The measured figures of each release are in its record under ``runs/``.
 
 Engineering changes
 -------------------

@@ -22,7 +22,8 @@ proc ::clock_net_loads {net} {
 
 # Nets of the clock trees: from each clock's source net forward through
 # buffers and inverters, which is all the tree builder and the balance
-# stages insert. A net whose loads are registers or macros ends a branch.
+# stages insert, and through clock gates from CLK to GCLK. A net whose
+# loads are registers or macros ends a branch.
 proc ::clock_tree_nets {} {
   set block [ord::get_db_block]
   set queue {}
@@ -52,8 +53,9 @@ proc ::clock_tree_nets {} {
     if {[dict exists $seen [$net getName]]} continue
     dict set seen [$net getName] $net
     foreach iterm [::clock_net_loads $net] {
-      set master [[$iterm getInst] getMaster]
-      if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} [$master getName]]} {
+      set cell [[[$iterm getInst] getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^sg13g2_(buf|inv|clkbuf|clkinv)_} $cell] || ([string match sg13g2_*lgcp_* $cell] && $pin eq "CLK")} {
         foreach out [[$iterm getInst] getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend queue [$out getNet]
@@ -83,11 +85,13 @@ proc ::split_clock_fanout {limit} {
     set count [llength $loads]
     if {$count <= $limit} continue
     set driver [::clock_net_driver $net]
-    if {$driver eq ""} {
-      # A port drives it: the tree's root buffer is the first load.
-      set cell sg13g2_buf_8
-    } else {
-      set cell [[[$driver getInst] getMaster] getName]
+    # Behind a port or a clock gate the new drivers are buffers.
+    set cell sg13g2_buf_8
+    if {$driver ne ""} {
+      set driver_cell [[[$driver getInst] getMaster] getName]
+      if {![string match sg13g2_*lgcp_* $driver_cell]} {
+        set cell $driver_cell
+      }
     }
     # Sort the loads along the longer side of their bounding box and cut
     # them into the fewest groups of at most LIMIT.

@@ -399,7 +399,12 @@ def main():
             estimate += power
             reported += rows[name][1]
 
-    # Leaf nets: a clock driver with register loads, and the tree's dummy loads on it
+    # Clock gates and the flops behind them
+    gates = {n for n in rows if rows[n][0] == args.gate_cell}
+    gate_nets = {netlist[n][1].get('GCLK') for n in gates if n in netlist}
+    gated = {n for n in flops if netlist[n][1].get('CLK') in gate_nets}
+
+    # Leaf nets: a clock driver with register or gate loads, and the tree's dummy loads on it
     share = defaultdict(float)
     leaf_drivers = set()
     dummies = set()
@@ -414,7 +419,7 @@ def main():
             if pin.split('[')[0] not in outputs[cell_name]:
                 continue
             sinks = loads[net]
-            taking = [s for s in sinks if s[0] in registers or s[0] in srams or s[0] in blocks]
+            taking = [s for s in sinks if s[0] in registers or s[0] in srams or s[0] in blocks or s[0] in gates]
             if not taking:
                 continue
             leaf_drivers.add(name)
@@ -507,6 +512,15 @@ def main():
           % (agree[(True, True)], agree[(True, False)], agree[(False, True)], agree[(False, False)]))
     holds = set().union(*(hold[n] for n in enabled if hold[n]))
     print('Hold-mux cells of the enabled flops: %d, %s mW' % (len(holds), mw(power_of(holds))))
+    if gates:
+        in_clock = len(gates & clock)
+        print_table('Clock gates (mW)', ('group', 'cells', 'mW'), [
+            ('gates (%d in the clock group)' % in_clock, len(gates), mw(power_of(gates))),
+            ('leaf share of the gates', len(gates), mw(sum(share[n] for n in gates))),
+            ('flops behind the gates', len(gated), mw(power_of(gated))),
+            ('  their clock pins', len(gated), mw(sum(clock_pin[n] for n in gated))),
+            ('  their hold muxes', len(gated), mw(power_of(set().union(*(hold[n] or set() for n in gated))))),
+        ])
 
     # Registers and units
     register = defaultdict(set)

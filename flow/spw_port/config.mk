@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = spw_port
 
 # Sources
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/port/*.v)) \
-  $(addprefix $(PROJECT_ROOT)/rtl/lib/,rst_sync.v sync_2ff.v secded_enc.v secded_dec.v sram_2p_256x32.v)
+  $(addprefix $(PROJECT_ROOT)/rtl/lib/,clk_gate.v rst_sync.v sync_2ff.v secded_enc.v secded_dec.v sram_2p_256x32.v)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/spw_port_func.sdc
 export PARTITION_SDC = $(SDC_FILE)
 
@@ -78,4 +78,14 @@ export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.1
 
 # Clock tree
+# The tree builder takes the 432 clock gates of the transmit-buffer store
+# for macro sinks, and on its own it then builds a tree of three buf_16
+# behind every gate for five flops. Only the clock ports' nets get a tree,
+# so a gate drives its flops directly, and the gates are clustered like
+# registers. CTS_ARGS replaces the flow's own arguments, so the cluster size
+# and buffer distance of the common settings are repeated here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -macro_clustering_size $(CTS_CLUSTER_SIZE) -macro_clustering_max_diameter 50 \
+  -clk_nets {clk_core clk_link clk_cfg rx_clk}
 export POST_CTS_TCL = $(PARTITION_DIR)/post_cts.tcl

@@ -9,6 +9,99 @@ estimate_parasitics -placement
 split_clock_fanout 8
 estimate_parasitics -placement
 
+# Gated store branches
+# A store entry's bits lie in the read selects of their own bit columns, so
+# the five or four flops behind one gate spread over 120 um (median) and up
+# to 350 um. The gate's weak output took 0.21 to 0.58 ns to reach them at
+# the slow corner in the first layout. A buf_4 at the centre of the flops
+# drives each gated net instead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set gate_buffers 0
+foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
+  set pins [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  if {![llength $pins]} {
+    continue
+  }
+  set sx 0
+  set sy 0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $pins]
+  incr gate_buffers
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
+    -buffer_name gated_clock_$gate_buffers -net_name gated_clock_net_$gate_buffers
+}
+estimate_parasitics -placement
+puts "post_cts: $gate_buffers gated nets buffered"
+
+# Gated against ungated clk_core flops
+# The tree builder balances the gates' clock pins with the ungated flops, so
+# the flops behind the gates come a gate and a buffer later. Buffers ahead
+# of the register tree bring the ungated flops' mean arrival at the slow
+# corner up to the gated ones'.
+proc gated_flop {pin} {
+  set net [get_nets -of_objects $pin]
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_property [get_cells -of_objects $driver] ref_name]
+    if {[string match sg13g2_*lgcp_* $cell]} {
+      return 1
+    }
+    if {![string match sg13g2_buf_* $cell]} {
+      return 0
+    }
+    set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+  }
+  return 0
+}
+proc core_means {} {
+  set sums {0.0 0.0}
+  set counts {0 0}
+  foreach pin [all_registers -clock [get_clocks clk_core] -clock_pins] {
+    if {[string match sg13g2_*lgcp_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set index [gated_flop $pin]
+    lset sums $index [expr {[lindex $sums $index] + [get_property $pin arrival_max_rise]}]
+    lset counts $index [expr {[lindex $counts $index] + 1}]
+  }
+  if {[lindex $counts 1] == 0} {
+    error "post_cts: no flop behind a clock gate"
+  }
+  return [list [expr {[lindex $sums 0] / [lindex $counts 0]}] [expr {[lindex $sums 1] / [lindex $counts 1]}]]
+}
+set register_root {}
+foreach cell [get_cells -quiet clkbuf_regs_*] {
+  if {[get_name [get_property [get_pins [get_full_name $cell]/A] clocks]] eq "clk_core"} {
+    lappend register_root $cell
+  }
+}
+if {[llength $register_root] != 1} {
+  error "post_cts: expected one clk_core register tree, found [llength $register_root]"
+}
+set root_input [get_pins [get_full_name $register_root]/A]
+set root_box [[sta::sta_to_db_inst $register_root] getBBox]
+set stage 0
+lassign [core_means] ungated gated
+while {$gated - $ungated > 0.04 && $stage < 20} {
+  incr stage
+  insert_buffer -load_pins $root_input -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {[$root_box xMin] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]] \
+    -buffer_name clk_core_regs_balance_$stage -net_name clk_core_regs_balance_$stage
+  estimate_parasitics -placement
+  lassign [core_means] ungated gated
+}
+puts [format "post_cts: clk_core register tree takes %d balance buffers, mean arrival %.3f ns ungated, %.3f ns gated" $stage $ungated $gated]
+
 # Tree balance
 # The top divides clk_link and clk_cfg from clk_core with aligned edges and
 # balances its own tree to one insertion for all three. Their trees here
@@ -16,8 +109,6 @@ estimate_parasitics -placement
 # mean register arrival at the slow corner up to clk_core's. Without them
 # the clk_cfg status outputs miss hold in scan shift, where every tree
 # carries clk_scan and the port budgets count from its mean arrival.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set target [mean_clock_arrival clk_core slow]
 foreach clock {clk_link clk_cfg} {
   set pin_box [[$block findBTerm $clock] getBBox]

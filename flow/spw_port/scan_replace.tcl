@@ -56,7 +56,7 @@ if {[llength $plain]} {
 
 # Clock gates pass the clock while shifting
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
     continue
   }
   set test_enable [[$inst findITerm SCE] getNet]

@@ -101,12 +101,23 @@ set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$inst getName]
-  if {[$master isSequential] && ![$master isBlock] && [$master findMTerm SCD] eq "NULL" && ![matches_any $name [concat $divider_flops scan_out_stage*]]} {
+  if {[$master isSequential] && ![$master isBlock] && [$master findMTerm SCD] eq "NULL" && ![string match sg13g2_*lgcp* [$master getName]] && ![matches_any $name [concat $divider_flops scan_out_stage*]]} {
     lappend plain "$name ([$master getName])"
   }
 }
 if {[llength $plain]} {
   error "no scan twin for [llength $plain] flops: [lrange $plain 0 9]"
+}
+
+# Clock gates pass the clock while shifting
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [[$inst findITerm SCE] getNet]
+  if {$test_enable ne $scan_enable} {
+    error "clock gate [$inst getName] has its test enable on [expr {$test_enable eq "NULL" ? "no net" : [$test_enable getName]}], not scan_en"
+  }
 }
 
 puts "scan_replace: $replaced flops replaced by scan flops, four scan-out stages added"

@@ -5,8 +5,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock root and active edge of a flop, traced back through inverters and
-# buffers to the clock mux or pad that starts its tree
+# Clock root and active edge of a flop, traced back through inverters,
+# buffers and clock gates to the clock mux or pad that starts its tree
 proc clock_root {inst} {
   set inverted 0
   set net [[$inst findITerm CLK] getNet]
@@ -26,6 +26,8 @@ proc clock_root {inst} {
       set net [[[$driver getInst] findITerm A] getNet]
     } elseif {[string match sg13g2_*buf_* $cell_name]} {
       set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_*lgcp_* $cell_name]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
     } else {
       return [list [[$driver getInst] getName] $inverted]
     }
