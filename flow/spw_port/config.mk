@@ -73,9 +73,12 @@ export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/place_repair.tcl
 # detailed routing, loaded a nor4_1 that drove 450 um of wire from 2.45 ns
 # to 2.73 ns of slew at the slow corner, over the 2.51 ns limit.
 export SLEW_MARGIN = 20
-# Setup is repaired to 0.1 ns at every stage. With no margin the reset trees
-# from rst_link_n came out 5 ps short of recovery once routed and extracted.
-export SETUP_SLACK_MARGIN = 0.1
+# Setup is repaired to 0.45 ns at every stage. The receive buffer's read
+# path from u_rxbuf.dout_low through the ECC syndrome to its queue drives 70
+# to 130 fF from single-strength cells, and sign-off, at maximum RC, read it
+# 0.42 ns worse than the flow's own final report (-0.09 ns against +0.33 ns
+# in the third gated layout, repaired to 0.1 ns at global routing).
+export SETUP_SLACK_MARGIN = 0.45
 
 # Clock tree
 # The tree builder takes the 432 clock gates of the transmit-buffer store

@@ -13,8 +13,9 @@ estimate_parasitics -placement
 # A store entry's bits lie in the read selects of their own bit columns, so
 # the five or four flops behind one gate spread over 120 um (median) and up
 # to 350 um. The gate's weak output took 0.21 to 0.58 ns to reach them at
-# the slow corner in the first layout. A buf_4 at the centre of the flops
-# drives each gated net instead.
+# the slow corner in the first layout, and 393 ps of clock slew at typical.
+# A buf_8 beside each gate drives its flops instead. Placed at the flops'
+# centre, it left the gate a wire of up to 200 um to drive.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_buffers 0
@@ -24,17 +25,10 @@ foreach gate [get_cells -quiet -filter "ref_name =~ sg13g2_*lgcp_*" *] {
   if {![llength $pins]} {
     continue
   }
-  set sx 0
-  set sy 0
-  foreach pin $pins {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
-  }
-  set count [llength $pins]
+  set box [[sta::sta_to_db_inst $gate] getBBox]
   incr gate_buffers
-  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_4 \
-    -location [list [expr {double($sx) / $count / $dbu}] [expr {double($sy) / $count / $dbu}]] \
+  insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+    -location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
     -buffer_name gated_clock_$gate_buffers -net_name gated_clock_net_$gate_buffers
 }
 estimate_parasitics -placement
@@ -124,6 +118,25 @@ foreach clock {clk_link clk_cfg} {
   }
   puts [format "post_cts: %s takes %d balance buffers, mean arrival %.3f ns against %.3f ns" $clock $stage $arrival $target]
 }
+
+# Receive SRAM's clk_link pin
+# Port B of the SRAM is alone on the clk_link macro tree, two buffers from
+# the root. Once the store was gated it came 0.57 ns ahead of the clk_link
+# flops at the slow corner, against 0.19 ns in release 1.3, and the flat
+# skew counts that pin as it arrives. Buffers beside it bring it back to
+# 0.2 ns ahead of their mean.
+set sram_pin [get_pins u_rxbuf.u_sram.u_macro/B_CLK]
+set sram_box [[sta::sta_to_db_pin $sram_pin] getBBox]
+set link_mean [mean_clock_arrival clk_link slow]
+set stage 0
+while {$link_mean - [get_property $sram_pin arrival_max_rise] > 0.24 && $stage < 12} {
+  incr stage
+  insert_buffer -load_pins $sram_pin -buffer_cell sg13g2_buf_4 \
+    -location [list [expr {[$sram_box xMin] / double($dbu)}] [expr {[$sram_box yMin] / double($dbu) - 10.0}]] \
+    -buffer_name sram_link_balance_$stage -net_name sram_link_balance_$stage
+  estimate_parasitics -placement
+}
+puts [format "post_cts: SRAM port B takes %d balance buffers, arrival %.3f ns against a clk_link mean of %.3f ns" $stage [get_property $sram_pin arrival_max_rise] $link_mean]
 detailed_placement
 
 # Repair
