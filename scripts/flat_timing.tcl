@@ -496,6 +496,37 @@ foreach group [lsort -index 1 $groups] {
   figure ${check}_tns/$capture $tns 0.0 [expr {$tns >= 0}]
 }
 
+# Clock gates
+# A gate's enable check is a setup and a hold check at its GATE pin, among
+# those above. Every gate must have both in each mode and corner.
+set gate_pins [dict create]
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+  dict set gate_pins [get_full_name $gate]/GATE 1
+}
+if {![dict size $gate_pins]} {
+  problem "no clock gate found"
+}
+foreach check {setup hold} {
+  set checked 0
+  set gate_wns ""
+  dict for {key slack} $worst {
+    lassign $key key_check capture end_pin
+    if {$key_check eq $check && [dict exists $gate_pins $end_pin]} {
+      incr checked
+      if {$gate_wns eq "" || $slack < $gate_wns} {
+        set gate_wns $slack
+      }
+    }
+  }
+  puts "INFO gating_${check}_count $checked of [dict size $gate_pins] gates"
+  if {$checked != [dict size $gate_pins]} {
+    problem "$check is checked at $checked of [dict size $gate_pins] clock gates"
+    figure gating_${check} "" 0.0 0
+  } else {
+    figure gating_${check} $gate_wns 0.0 [expr {$gate_wns >= 0}]
+  }
+}
+
 # Paths across the partition boundary
 foreach check {setup hold} {
   if {![dict exists $crossing "$check count"]} {
