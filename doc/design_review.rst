@@ -319,3 +319,99 @@ A reading of release 1.2's records, scripts and README found four more
        partition's synthesis and floorplan, and copies of a finished build
        in other folders ran only the stages whose inputs changed (the trials
        of run chip-route-11)
+
+Findings of the clock-gate change
+---------------------------------
+
+The clock gates of the transmit-buffer store (release 1.4) change the
+partition's clock structure, so the change was read against the plan and
+worked through the trials of run port-gating and release 1.4's build. Each
+finding below has its run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R20
+     - The tree builder takes a clock gate for a macro sink and builds a
+       tree behind it: three ``buf_16`` for the four or five flops of every
+       gate, 1,296 buffers in the partition, and 1,130 hold cells.
+     - high
+     - The tree builder gets only the clock ports' nets (``-clk_nets`` in
+       ``CTS_ARGS``), and clusters macro sinks in eights within 50 um, as
+       registers.
+     - Run port-gating, trial 1; release 1.4's partition tree: 114 buffers
+       for the macro tree of the gates and the SRAM, none behind a gate
+       (closed)
+   * - R21
+     - A store entry's bits lie in the read selects of their bit columns,
+       so the flops behind one gate spread over 120 um in the median. The
+       gate's weak output gave 393 ps of clock slew at typical against
+       150 ps and 0.21 to 0.58 ns of delay, and the gated flops spread over
+       0.46 ns at slow.
+     - high
+     - A ``buf_8`` beside each gate drives its flops. At the flops' centre
+       it left the gate wires of up to 200 um.
+     - Sign-off clocks check of the partition, release 1.4: every clock-pin
+       slew within 150 ps; store flops at 1.191 to 1.390 ns at slow on the
+       flow's extraction, the other clk_core flops at 1.233 to 1.412 ns
+       (closed)
+   * - R22
+     - The tree builder balances the gates' clock pins with the ungated
+       flops, so the gated flops came a gate later, and the receive SRAM's
+       port B, alone on the ``clk_link`` macro tree, came 0.57 ns ahead of
+       the ``clk_link`` flops (0.19 ns in release 1.3). The flat skew counts
+       both.
+     - medium
+     - The ``clk_core`` register tree is delayed at its root to the gated
+       flops' mean arrival, and buffers beside port B bring it to 0.17 ns
+       ahead of the ``clk_link`` mean at the tree stage, 0.32 ns once routed
+       (``flow/spw_port/post_cts.tcl``).
+     - ``scripts/flat_timing.sh``, release 1.4: skew ``clk_core`` 0.355,
+       0.316 and 0.374 ns, ``clk_link`` 0.140, 0.067 and 0.067 ns,
+       ``clk_scan`` 0.512, 0.401 and 0.425 ns at slow, typical and fast
+       (closed)
+   * - R23
+     - The receive buffer's read path from ``u_rxbuf.dout_low`` through the
+       ECC syndrome drives 70 to 130 fF from single-strength cells. Sign-off
+       at maximum RC read it -0.09 to -0.19 ns at slow in the trials, where
+       the flow's own report read +0.33 ns.
+     - medium
+     - Setup is repaired to 0.45 ns at every stage of the partition.
+     - Partition sign-off, release 1.4: setup +0.469 ns at slow (closed)
+   * - R24
+     - Gating removes the store's hold muxes, so the chip has 64,546 cells
+       as placed (11,620 a partition, 18,066 top) against the specified
+       79,000, outside the 5% that ``check_cells.tcl`` allows. The transmit
+       buffer is already at its largest depth of 216.
+     - low
+     - None. No cell is added that serves no function.
+     - ``scripts/check_cells.tcl``, release 1.4: MISS cells_chip 64546
+       (open)
+   * - R25
+     - Flat hold missed at fast in ``u_port2``: from the scan lockup latch
+       ``scan_lockup_3`` (``clk_cfg``) to the gated store flop
+       ``store[29][1]`` by 0.067 ns in func, and from ``u_txbuf.rd_seq[1]``
+       (``clk_link``) to ``sw_tx_free[1]`` by 0.017 ns in shift. The
+       partition's own sign-off meets both with its 0.15 ns of hold
+       uncertainty between its clocks; at the chip its pins stand apart by
+       up to the 0.10 ns that the routed balancing allows, and the gated
+       flop comes late within ``clk_core``.
+     - medium
+     - None yet.
+     - ``scripts/flat_timing.sh``, release 1.4 (open)
+   * - R26
+     - Flat setup at slow missed by 0.099 ns from ``u_rmap_port0.cmd_wr_ptr``
+       (``clk_core``) to ``cmd_char`` (``clk_cfg``), a top path that carries
+       two hold delay cells and single-strength cells driving 160 and
+       236 fF; sign-off meets it by 0.065 ns. The routed balancing's target
+       rose by 0.31 ns, since the partition's ``clk_link`` pin now has the
+       longest insertion.
+     - medium
+     - None yet.
+     - ``scripts/flat_timing.sh``, release 1.4 (open)

@@ -362,8 +362,8 @@ at the partitions' pins with 5 um rings and 2.2 um straps (run chip-route-3).
      - port-route-7, sign-off
    * - chip grid, static drop
      - 2.0%
-     - passes with each partition at 28.89 mW
-     - chip-route-6, sign-off
+     - passes with each partition at 12.59 mW
+     - release-1.4, sign-off
    * - chip grid at the partitions' pins
      - 2.0%
      - 1.636% ``VDD``, 1.341% ``VSS``
@@ -374,16 +374,16 @@ at the partitions' pins with 5 um rings and 2.2 um straps (run chip-route-3).
      - chip-route-7, ``scripts/check_ir.sh``
    * - partition power on the workload, typical
      - \-
-     - 28.89 mW
-     - port-route-7, sign-off
+     - 12.59 mW (28.89 mW before the store was gated, release-1.3)
+     - release-1.4, sign-off
 
 Reusing the partition
 ---------------------
 
 ``spw_port`` is 948.48 x 691.74 um, and its core is fixed at 941.76 x 684.18 um
 so that its outline does not move with the cell count. Its views are written
-from the routed database of run port-route-7 by ``flow/spw_port/abstract.tcl``,
-one corner a session:
+from its routed database by ``flow/spw_port/abstract.tcl``, one corner a
+session; the figures below are those of run release-1.4:
 
 * ``build/spw_port/views/spw_port.lef``, a ``CLASS BLOCK`` macro,
 * ``build/spw_port/views/spw_port_slow.lib``, ``spw_port_typ.lib`` and
@@ -499,30 +499,30 @@ capacitance is that of the slow view.
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 0.124
-     - 1.046 to 1.201
-     - 0.694 to 0.796
-     - 0.503 to 0.573
+     - 0.117
+     - 0.991 to 1.232
+     - 0.651 to 0.806
+     - 0.465 to 0.576
    * - ``clk_link``
-     - 0.007
-     - 1.356 to 1.401
-     - 0.866 to 0.907
-     - 0.598 to 0.637
+     - 0.006
+     - 1.351 to 1.408
+     - 0.858 to 0.908
+     - 0.592 to 0.633
    * - ``clk_cfg``
      - 0.006
-     - 1.385 to 1.397
-     - 0.872 to 0.882
-     - 0.599 to 0.608
+     - 1.355 to 1.365
+     - 0.852 to 0.863
+     - 0.580 to 0.591
    * - ``rx_clk``
-     - 0.045
-     - 0.478 to 0.490
-     - 0.312 to 0.322
-     - 0.220 to 0.230
+     - 0.048
+     - 0.455 to 0.489
+     - 0.299 to 0.323
+     - 0.214 to 0.231
    * - ``rx_clk``, falling edge to the falling-edge flops
      - \-
-     - 0.551 to 0.555
-     - 0.365 to 0.367
-     - 0.256 to 0.257
+     - 0.535 to 0.562
+     - 0.356 to 0.373
+     - 0.250 to 0.262
 
 Signals inside the partition are routed on Metal2 to Metal4, with Metal1 for
 the cell pins and rails. Its grid adds Metal5 straps over its SRAM and the
@@ -701,7 +701,8 @@ analysis are also listed in ``signoff/pending``.
 * The routing-layer check sees the chip's 33 ports on TopMetal2 at their bond
   pads, where the kit's bond pad carries its pin. This is listed as a fault of
   the tool, and ``scripts/check_top_layer.tcl`` stands in.
-* No clock gates are used, so the transmit-buffer store is clocked every cycle.
+* The transmit-buffer store is clocked through 432 clock gates a partition,
+  each with its test enable on ``scan_en``, so that every flop shifts.
 * Mutant 102 of the chip (the first stage of ``u_rmap_port0.u_sync_cfg``
   stuck at 1) is caught by the unit bench of ``rmap_port0``
   (``make bench-units``), which the sign-off's mutant count cannot include.

@@ -273,6 +273,24 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS passes
      - same die; 2 h 16 min from an empty build; balancing 1,239 cells
+   * - port-gating
+     - 8c4505d to db0d196 (copies of release 1.3's partition build)
+     - clock gates on the transmit-buffer store: the tree builder behind the gates, a buffer behind each gate, the register tree and SRAM port B balanced; partition sign-off, one chip build on trial 1b
+     - partition sign-off -0.137, -0.190, -0.091 (trials 1b to 3); chip flat link -0.096
+     - \-
+     - partition sign-off met; chip flat -0.061 (fast, trial 1b)
+     - \-
+     - partition LVS passes (trial 1b)
+     - partition power 12.615 to 12.640 mW; hold cells 763 to 992
+   * - release-1.4
+     - db0d196 (clean clone)
+     - ``make views``, ``make signoff`` and ``make release`` from an empty build; record figures renewed with ``--record`` on the same build, after which the partition ends in SIGNOFF PASS; own checks miss 3 flat figures and the cell count
+     - sign-off +0.065 (slow), +0.313 (fast); partition +0.469; flat clk_cfg -0.099, link +0.214 (slow)
+     - 0
+     - sign-off met in both modes at every corner (+0.052 fast); flat -0.067 func and -0.017 shift (fast)
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; 1 h 59 min from an empty build; balancing 1,574 cells; power 103.12 mW (167.06)
 
 Records:
 
@@ -311,6 +329,11 @@ Records:
   clean clone of its commit, with every flat skew figure met.
 * ``power-before.rst``: where the power of release 1.2 goes without clock
   gates, and the bound on the saving from gating the transmit-buffer store.
+* ``port-gating.rst``: why the RTL changed, and the trials that set up the
+  partition's tree for the gated store.
+* ``release-1.4.rst``: release 1.4, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, with the store gated and the power on the
+  workload before and after.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
 * ``mutants.rst``: surviving mutants, the one a new check catches, the five

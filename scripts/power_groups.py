@@ -399,10 +399,26 @@ def main():
             estimate += power
             reported += rows[name][1]
 
-    # Clock gates and the flops behind them
+    # Clock gates, the buffers behind them and the flops they clock
     gates = {n for n in rows if rows[n][0] == args.gate_cell}
-    gate_nets = {netlist[n][1].get('GCLK') for n in gates if n in netlist}
-    gated = {n for n in flops if netlist[n][1].get('CLK') in gate_nets}
+    gate_buffers = set()
+
+    def behind_gate(net, path):
+        for _ in range(4):
+            source = driver.get(net)
+            if source is None:
+                return False
+            if source in gates:
+                gate_buffers.update(path)
+                return True
+            cell_name, pins = netlist[source]
+            if not cell_name.startswith('sg13g2_buf_') or 'A' not in pins:
+                return False
+            path = path + [source]
+            net = pins['A']
+        return False
+
+    gated = {n for n in flops if behind_gate(netlist[n][1].get('CLK'), [])}
 
     # Leaf nets: a clock driver with register or gate loads, and the tree's dummy loads on it
     share = defaultdict(float)
@@ -517,6 +533,7 @@ def main():
         print_table('Clock gates (mW)', ('group', 'cells', 'mW'), [
             ('gates (%d in the clock group)' % in_clock, len(gates), mw(power_of(gates))),
             ('leaf share of the gates', len(gates), mw(sum(share[n] for n in gates))),
+            ('buffers behind the gates', len(gate_buffers), mw(power_of(gate_buffers))),
             ('flops behind the gates', len(gated), mw(power_of(gated))),
             ('  their clock pins', len(gated), mw(sum(clock_pin[n] for n in gated))),
             ('  their hold muxes', len(gated), mw(power_of(set().union(*(hold[n] or set() for n in gated))))),
