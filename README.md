@@ -97,7 +97,9 @@ Open:
   top that sign-off meets by 0.065 ns; hold at fast by 0.067 ns from
   `u_port2/scan_lockup_3` to the gated flop `u_port2/u_txbuf.store[29][1]`,
   and by 0.017 ns in shift at `u_port2/sw_tx_free[1]`. The partition's own
-  sign-off meets both hold paths. The routed balancing's target rose 0.31 ns
+  sign-off meets both hold paths. Release 1.3 met the first two figures
+  (+0.162 and +0.010 ns) and missed the link outputs' setup and clk_cfg
+  hold, which release 1.4 meets. The routed balancing's target rose 0.31 ns
   to 4.586 ns at slow, since the partition's clk_link pin now has the
   longest insertion.
 - The chip has 64,546 cells as placed, outside 79,000 +/- 5%, since the
