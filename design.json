@@ -4,6 +4,7 @@
     "rtl/lib/clk_gate.v",
     "rtl/lib/clk_mux.v",
     "rtl/lib/clk_xor.v",
+    "rtl/lib/metal_rev.v",
     "rtl/lib/rst_sync.v",
     "rtl/lib/secded_dec.v",
     "rtl/lib/secded_enc.v",

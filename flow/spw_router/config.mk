@@ -14,7 +14,7 @@ export DESIGN_NICKNAME = spw_router
 # Sources
 # spw_port is a hardened block, read from its Liberty view as a black box.
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.v)) \
-  $(addprefix $(PROJECT_ROOT)/rtl/lib/,clk_mux.v clk_xor.v rst_sync.v secded_enc.v secded_dec.v sram_1p_256x16.v sram_1p_256x48.v)
+  $(addprefix $(PROJECT_ROOT)/rtl/lib/,clk_mux.v clk_xor.v metal_rev.v rst_sync.v secded_enc.v secded_dec.v sram_1p_256x16.v sram_1p_256x48.v)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/spw_router_func.sdc
 export CHIP_SDC = $(SDC_FILE)
 export SHIFT_SDC_FILE = $(PROJECT_ROOT)/constraints/spw_router_shift.sdc
