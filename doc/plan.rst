@@ -420,6 +420,33 @@ accepts 128 to 216. It is chosen after the first synthesis so that the four
 placed partitions and the top come nearest 79,000 cells, without padding or
 cutting function.
 
+Planned size
+------------
+
+The specification estimates about 79,000 cells as placed: four partitions of
+about 16,000 and a top of about 15,000. The chip places 64,546 (run
+release-1.4), 18% short of that, with the depth at its largest accepted value
+of 216. The shortfall comes from the clock gates of the transmit-buffer store.
+Without them every store flop reloaded itself through a hold mux, and gating
+removed those 3,888 muxes from each partition. The top places 18,066 cells, 20%
+above its share, which covers part of the gap.
+
+We therefore plan on the layout as built, not on the estimate. No cell is added
+to reach a count and no function is cut. Spare cells are counted apart.
+
+===================== ===================== ============= =====================
+Level                 Specification's       Planned       As placed,
+                      estimate                            release 1.4
+===================== ===================== ============= =====================
+partition             16,000                11,600        11,620
+top                   15,000                18,100        18,066
+chip                  79,000                64,500        64,546
+===================== ===================== ============= =====================
+
+``scripts/check_cells.tcl`` holds each level's functional cells to its planned
+figure within 5% and reports the shortfall against the specification's estimate
+beside it.
+
 Throughput
 ----------
 
