@@ -37,11 +37,13 @@ unit:
 	$(PYTHON) -m unittest discover -s tests/model -t . -v
 
 # function checks at both levels
+BENCH_JOBS ?= 4
+
 bench-port:
-	$(SIGNOFF) run signoff/spw_port.toml --only lock,design,bench --out build/ci/spw_port.function
+	$(SIGNOFF) run signoff/spw_port.toml --only lock,design,bench -j $(BENCH_JOBS) --out build/ci/spw_port.function
 
 bench-router:
-	$(SIGNOFF) run signoff/spw_router.toml --only lock,design,bench --out build/ci/spw_router.function
+	$(SIGNOFF) run signoff/spw_router.toml --only lock,design,bench -j $(BENCH_JOBS) --out build/ci/spw_router.function
 
 bench: bench-port bench-router
 
@@ -66,8 +68,8 @@ bench-units:
 	done; done
 
 mutants:
-	$(SIGNOFF) run signoff/spw_port.toml --only coverage,mutants --out build/ci/spw_port.mutants
-	$(SIGNOFF) run signoff/spw_router.toml --only coverage,mutants --out build/ci/spw_router.mutants
+	$(SIGNOFF) run signoff/spw_port.toml --only coverage,mutants -j $(BENCH_JOBS) --out build/ci/spw_port.mutants
+	$(SIGNOFF) run signoff/spw_router.toml --only coverage,mutants -j $(BENCH_JOBS) --out build/ci/spw_router.mutants
 
 # formal equivalence of the surviving mutants
 .PHONY: prove-mutants

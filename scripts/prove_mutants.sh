@@ -7,28 +7,37 @@ formal="$root/formal/mutants"
 out="${PROVE_OUT:-$root/build/prove_mutants}"
 
 # RTL file of each fault and its module, renamed in the patched copy
-proofs=(spw_port_13 spw_port_90 spw_port_106 spw_router_101 spw_router_110)
+proofs=(rd_bin_always_follows null_sent_kept_on_disable rx_reset_stages_ignore_test_mode
+        rd_sync_stage1_never_reset dout_scrub_never_reset
+        tbl_ack_q_never_reset timeout_age_ignored rx_shown_valid_never_reset)
 declare -A rtl_file=(
-  [spw_port_13]=rtl/port/spw_rx_fifo.v
-  [spw_port_90]=rtl/port/spw_tx.v
-  [spw_port_106]=rtl/lib/rst_sync.v
-  [spw_router_101]=rtl/top/rmap_target.v
-  [spw_router_110]=rtl/top/sw_output.v
+  [rd_bin_always_follows]=rtl/port/spw_rx_fifo.v
+  [null_sent_kept_on_disable]=rtl/port/spw_tx.v
+  [rx_reset_stages_ignore_test_mode]=rtl/lib/rst_sync.v
+  [rd_sync_stage1_never_reset]=rtl/port/spw_rx_fifo.v
+  [dout_scrub_never_reset]=rtl/port/spw_rxbuf.v
+  [tbl_ack_q_never_reset]=rtl/top/rmap_target.v
+  [timeout_age_ignored]=rtl/top/sw_output.v
+  [rx_shown_valid_never_reset]=rtl/port/spw_port.v
 )
 declare -A module=(
-  [spw_port_13]=spw_rx_fifo
-  [spw_port_90]=spw_tx
-  [spw_port_106]=rst_sync
-  [spw_router_101]=rmap_target
-  [spw_router_110]=sw_output
+  [rd_bin_always_follows]=spw_rx_fifo
+  [null_sent_kept_on_disable]=spw_tx
+  [rx_reset_stages_ignore_test_mode]=rst_sync
+  [rd_sync_stage1_never_reset]=spw_rx_fifo
+  [dout_scrub_never_reset]=spw_rxbuf
+  [tbl_ack_q_never_reset]=rmap_target
+  [timeout_age_ignored]=sw_output
+  [rx_shown_valid_never_reset]=spw_port
 )
 declare -A tasks=(
-  [spw_router_110]="environment equivalence"
+  [timeout_age_ignored]="environment equivalence"
 )
 
 usage() {
   echo "usage: scripts/prove_mutants.sh [NAME[=PATCH]]..." >&2
-  echo "  NAME is one of: ${proofs[*]}; PATCH replaces formal/mutants/NAME.patch" >&2
+  echo "  NAME is one of: ${proofs[*]}" >&2
+  echo "  PATCH replaces formal/mutants/NAME.patch" >&2
   exit 2
 }
 
@@ -82,8 +91,8 @@ for name in "${selected[@]}"; do
     problem="$patch changes nothing"
   fi
   if [ -z "$problem" ]; then
-    sed -i "s/^module ${module[$name]} (/module ${module[$name]}_mutant (/" "$work/mutant/$base"
-    if [ "$(grep -c "^module ${module[$name]}_mutant (" "$work/mutant/$base")" != 1 ]; then
+    sed -i "s/^module ${module[$name]} \([(#]\)/module ${module[$name]}_mutant \1/" "$work/mutant/$base"
+    if [ "$(grep -c "^module ${module[$name]}_mutant [(#]" "$work/mutant/$base")" != 1 ]; then
       problem="module ${module[$name]} not found in the patched copy"
     fi
   fi
@@ -129,7 +138,7 @@ for name in "${selected[@]}"; do
         worst=2
         ;;
     esac
-    printf '%-30s %-8s %5d s  %s\n' "$label" "$status" "$seconds" "$verdict"
+    printf '%-40s %-8s %5d s  %s\n' "$label" "$status" "$seconds" "$verdict"
   done
 done
 

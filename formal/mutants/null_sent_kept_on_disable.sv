@@ -1,5 +1,5 @@
-// spw_port mutant 90 against spw_tx, behind the link state machine and credit
-module spw_port_90_miter (
+// u_tx.null_sent kept across a disable, against spw_tx behind the link state machine and credit
+module null_sent_kept_on_disable_miter (
   input wire       clk_link,
   input wire       rst_n,
   input wire       clk_cfg,

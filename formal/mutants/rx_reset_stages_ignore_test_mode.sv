@@ -1,5 +1,5 @@
-// spw_port mutant 106 against rst_sync
-module spw_port_106_miter (
+// u_rx_ds.u_rst_sync stages cleared from rst_in_n in test_mode, against rst_sync
+module rx_reset_stages_ignore_test_mode_miter (
   input wire clk,
   input wire rst_in_n,
   input wire test_mode,

@@ -1,5 +1,5 @@
-// spw_port mutant 13 against spw_rx_fifo, with rx_clk and clk_link free
-module spw_port_13_miter #(
+// u_rx_fifo.g_sync[0].u_rd_sync.stage1 never reset, against spw_rx_fifo with rx_clk and clk_link free
+module rd_sync_stage1_never_reset_miter #(
   parameter LOW_EDGES = 3
 ) (
   input wire       rx_clk,
@@ -67,34 +67,9 @@ module spw_port_13_miter #(
     .read_token  (token_mutant)
   );
 
-  // clock edges, from the previous solver step
-  wire rx_clk_past;
-  wire clk_link_past;
   wire started;
-  wire pending;
-  wire pending_next;
-  wire rx_rise;
-  wire link_rise;
 
-  step_reg u_rx_clk_past (.d(rx_clk), .q(rx_clk_past));
-  step_reg u_clk_link_past (.d(clk_link), .q(clk_link_past));
   step_reg u_started (.d(1'b1), .q(started));
-  step_reg u_pending (.d(pending_next), .q(pending));
-
-  assign rx_rise = rx_clk && !rx_clk_past;
-  assign link_rise = clk_link && !clk_link_past;
-
-  // An rx_clk rising edge that no clk_link rising edge has followed yet
-  assign pending_next = rx_rise || (pending && !link_rise);
-
-  // Bit edges can come 9.04 ns apart, so rising edges of rx_clk are at least
-  // 18.08 ns apart, against a clk_link period of 15.036 ns. A clk_link
-  // rising edge therefore falls between two rx_clk rising edges, or on the
-  // second.
-  always @* begin
-    if (pending && rx_rise)
-      assume (link_rise);
-  end
 
   // power-up reset, with the uninitialized token store the same in both
   always @* begin

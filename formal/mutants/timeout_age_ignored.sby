@@ -15,10 +15,10 @@ abc pdr
 
 [script]
 read_verilog -formal step_reg.v
-environment: read_slang --top spw_router_110_environment sw_input.v sw_alloc.v sw_timeout.v sw_output.v sw_output_mutant.v spw_router_110.sv
-equivalence: read_slang --top spw_router_110_miter sw_input.v sw_alloc.v sw_timeout.v sw_output.v sw_output_mutant.v spw_router_110.sv
-environment: prep -top spw_router_110_environment
-equivalence: prep -top spw_router_110_miter
+environment: read_slang --top timeout_age_ignored_environment sw_input.v sw_alloc.v sw_timeout.v sw_output.v sw_output_mutant.v timeout_age_ignored.sv
+equivalence: read_slang --top timeout_age_ignored_miter sw_input.v sw_alloc.v sw_timeout.v sw_output.v sw_output_mutant.v timeout_age_ignored.sv
+environment: prep -top timeout_age_ignored_environment
+equivalence: prep -top timeout_age_ignored_miter
 
 [files]
 rtl/top/sw_input.v
@@ -27,4 +27,4 @@ rtl/top/sw_timeout.v
 rtl/top/sw_output.v
 sw_output_mutant.v $MUTANT_DIR/sw_output.v
 formal/mutants/step_reg.v
-formal/mutants/spw_router_110.sv
+formal/mutants/timeout_age_ignored.sv

@@ -8,8 +8,8 @@ timeout 1200
 abc pdr
 
 [script]
-read_slang --top spw_port_90_miter spw_link_fsm.v spw_credit.v spw_tx.v spw_tx_mutant.v spw_port_90.sv
-prep -top spw_port_90_miter
+read_slang --top null_sent_kept_on_disable_miter spw_link_fsm.v spw_credit.v spw_tx.v spw_tx_mutant.v null_sent_kept_on_disable.sv
+prep -top null_sent_kept_on_disable_miter
 flatten
 # The 6.4 us and 12.8 us flags take any value in any cycle, so the proof
 # holds whatever the clk_cfg timer does.
@@ -21,4 +21,4 @@ rtl/port/spw_link_fsm.v
 rtl/port/spw_credit.v
 rtl/port/spw_tx.v
 spw_tx_mutant.v $MUTANT_DIR/spw_tx.v
-formal/mutants/spw_port_90.sv
+formal/mutants/null_sent_kept_on_disable.sv

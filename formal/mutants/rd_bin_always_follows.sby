@@ -10,8 +10,8 @@ abc pdr
 
 [script]
 read_verilog -formal step_reg.v
-read_slang --top spw_port_13_miter sync_2ff.v rst_sync.v spw_rx_fifo.v spw_rx_fifo_mutant.v spw_port_13.sv
-prep -top spw_port_13_miter
+read_slang --top rd_bin_always_follows_miter sync_2ff.v rst_sync.v spw_rx_fifo.v spw_rx_fifo_mutant.v rd_bin_always_follows.sv
+prep -top rd_bin_always_follows_miter
 
 [files]
 rtl/lib/sync_2ff.v
@@ -19,4 +19,4 @@ rtl/lib/rst_sync.v
 rtl/port/spw_rx_fifo.v
 spw_rx_fifo_mutant.v $MUTANT_DIR/spw_rx_fifo.v
 formal/mutants/step_reg.v
-formal/mutants/spw_port_13.sv
+formal/mutants/rd_bin_always_follows.sv

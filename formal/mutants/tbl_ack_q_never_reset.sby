@@ -9,8 +9,8 @@ depth 3
 smtbmc yices
 
 [script]
-read_slang --top spw_router_101_miter rst_sync.v secded_enc.v secded_dec.v sram_1p_256x48.v rmap_crc.v rmap_staging.v rmap_target.v rmap_target_mutant.v spw_router_101.sv
-prep -top spw_router_101_miter
+read_slang --top tbl_ack_q_never_reset_miter rst_sync.v secded_enc.v secded_dec.v sram_1p_256x48.v rmap_crc.v rmap_staging.v rmap_target.v rmap_target_mutant.v tbl_ack_q_never_reset.sv
+prep -top tbl_ack_q_never_reset_miter
 flatten
 # reply_address_byte reads beyond reply_address while reply_count is 0 and
 # reply_valid low. Those bits are set to 0 in both copies, which is one
@@ -27,4 +27,4 @@ rtl/top/rmap_crc.v
 rtl/top/rmap_staging.v
 rtl/top/rmap_target.v
 rmap_target_mutant.v $MUTANT_DIR/rmap_target.v
-formal/mutants/spw_router_101.sv
+formal/mutants/tbl_ack_q_never_reset.sv

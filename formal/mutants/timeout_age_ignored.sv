@@ -1,4 +1,4 @@
-// spw_router mutant 110 against output 0 of the switch
+// The blocked_age term of the output timeout dropped, against output 0 of the switch
 
 // low periods of blocked, between two high ones
 module blocked_gap (
@@ -29,7 +29,7 @@ endmodule
 // allocator and output 0 of the RTL are wired as in sw_switch. The expiry,
 // the free counts, the other outputs and the port side of every input are
 // free.
-module spw_router_110_environment (
+module timeout_age_ignored_environment (
   input wire        clk_core,
   input wire        rst_n,
   input wire [44:0] rx_char,
@@ -191,8 +191,8 @@ endmodule
 
 // Output 0 twice, with the blocking timer on clk_cfg, a quarter of clk_core
 // with aligned rising edges. The inputs of the outputs are free, except that
-// blocked keeps the rule that spw_router_110_environment proves.
-module spw_router_110_miter (
+// blocked keeps the rule that timeout_age_ignored_environment proves.
+module timeout_age_ignored_miter (
   input wire        rst_n,
   input wire        rst_cfg_n,
   input wire        busy,
@@ -285,7 +285,7 @@ module spw_router_110_miter (
     .spill          (out_mutant[6])
   );
 
-  // shown by spw_router_110_environment
+  // shown by timeout_age_ignored_environment
   wire gap_ok;
 
   blocked_gap u_gap (

@@ -1,5 +1,5 @@
-// spw_router mutant 101 against rmap_target, with every input free
-module spw_router_101_miter (
+// u_rmap_target.tbl_ack_q never reset, against rmap_target with every input free
+module tbl_ack_q_never_reset_miter (
   input wire        clk_cfg,
   input wire        rst_cfg_n,
   input wire        rst_core_n,
@@ -239,6 +239,6 @@ module RM_IHPSG13_1P_256x48_c2_bm_bist (
   input  wire [47:0] A_BIST_BM
 );
 
-  assign A_DOUT = $root.spw_router_101_miter.staging_rdata;
+  assign A_DOUT = $root.tbl_ack_q_never_reset_miter.staging_rdata;
 
 endmodule

@@ -8,10 +8,10 @@ timeout 1200
 abc pdr
 
 [script]
-read_slang --top spw_port_106_miter rst_sync.v rst_sync_mutant.v spw_port_106.sv
-prep -top spw_port_106_miter
+read_slang --top rx_reset_stages_ignore_test_mode_miter rst_sync.v rst_sync_mutant.v rx_reset_stages_ignore_test_mode.sv
+prep -top rx_reset_stages_ignore_test_mode_miter
 
 [files]
 rtl/lib/rst_sync.v
 rst_sync_mutant.v $MUTANT_DIR/rst_sync.v
-formal/mutants/spw_port_106.sv
+formal/mutants/rx_reset_stages_ignore_test_mode.sv
