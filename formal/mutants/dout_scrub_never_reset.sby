@@ -3,10 +3,11 @@
 [options]
 mode prove
 timeout 1200
+depth 16
 multiclock on
 
 [engines]
-abc pdr
+smtbmc yices
 
 [script]
 read_slang --top dout_scrub_never_reset_miter secded_enc.v secded_dec.v sram_2p_256x32.v spw_scrub.v spw_rxbuf.v spw_rxbuf_mutant.v dout_scrub_never_reset.sv

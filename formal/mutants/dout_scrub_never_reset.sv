@@ -74,6 +74,61 @@ module dout_scrub_never_reset_miter (
     assert (out_rtl == out_mutant);
   end
 
+  // Every flop of the two copies is equal but dout_scrub, which may differ
+  // only while the scrubber is in its read step and sram_scrub is low. With
+  // these assertions the proof closes by induction.
+  always @* begin
+    assert (u_rtl.rd_taken == u_mutant.rd_taken);
+    assert (u_rtl.wr_position == u_mutant.wr_position);
+    assert (u_rtl.wr_open == u_mutant.wr_open);
+    assert (u_rtl.data_room == u_mutant.data_room);
+    assert (u_rtl.eep_room == u_mutant.eep_room);
+    assert (u_rtl.a_en == u_mutant.a_en);
+    assert (u_rtl.a_addr == u_mutant.a_addr);
+    assert (u_rtl.a_high == u_mutant.a_high);
+    assert (u_rtl.a_code == u_mutant.a_code);
+    assert (u_rtl.b_en == u_mutant.b_en);
+    assert (u_rtl.b_write == u_mutant.b_write);
+    assert (u_rtl.b_addr == u_mutant.b_addr);
+    assert (u_rtl.b_code_low == u_mutant.b_code_low);
+    assert (u_rtl.b_code_high == u_mutant.b_code_high);
+    assert (u_rtl.b_mask_low == u_mutant.b_mask_low);
+    assert (u_rtl.b_mask_high == u_mutant.b_mask_high);
+    assert (u_rtl.rd_position == u_mutant.rd_position);
+    assert (u_rtl.slots == u_mutant.slots);
+    assert (u_rtl.filled == u_mutant.filled);
+    assert (u_rtl.queue0 == u_mutant.queue0);
+    assert (u_rtl.queue1 == u_mutant.queue1);
+    assert (u_rtl.queue2 == u_mutant.queue2);
+    assert (u_rtl.queue3 == u_mutant.queue3);
+    assert (u_rtl.live == u_mutant.live);
+    assert (u_rtl.eep_due == u_mutant.eep_due);
+    assert (u_rtl.rd_open == u_mutant.rd_open);
+    assert (u_rtl.issue_read == u_mutant.issue_read);
+    assert (u_rtl.issue_scrub == u_mutant.issue_scrub);
+    assert (u_rtl.issue_high == u_mutant.issue_high);
+    assert (u_rtl.sram_read == u_mutant.sram_read);
+    assert (u_rtl.sram_scrub == u_mutant.sram_scrub);
+    assert (u_rtl.sram_high == u_mutant.sram_high);
+    assert (u_rtl.dout_read == u_mutant.dout_read);
+    assert (u_rtl.dout_high == u_mutant.dout_high);
+    assert (u_rtl.dout_low == u_mutant.dout_low);
+    assert (u_rtl.dout_high_code == u_mutant.dout_high_code);
+    assert (u_rtl.read_corrected == u_mutant.read_corrected);
+    assert (u_rtl.read_uncorrected == u_mutant.read_uncorrected);
+    assert (u_rtl.u_scrub.step == u_mutant.u_scrub.step);
+    assert (u_rtl.u_scrub.word == u_mutant.u_scrub.word);
+    assert (u_rtl.u_scrub.overtaken == u_mutant.u_scrub.overtaken);
+    assert (u_rtl.u_scrub.fix_low == u_mutant.u_scrub.fix_low);
+    assert (u_rtl.u_scrub.fix_high == u_mutant.u_scrub.fix_high);
+    assert (u_rtl.u_scrub.write_low == u_mutant.u_scrub.write_low);
+    assert (u_rtl.u_scrub.write_high == u_mutant.u_scrub.write_high);
+    assert (u_rtl.u_scrub.ecc_corrected == u_mutant.u_scrub.ecc_corrected);
+    assert (u_rtl.u_scrub.ecc_uncorrected == u_mutant.u_scrub.ecc_uncorrected);
+    if (u_rtl.dout_scrub != u_mutant.dout_scrub)
+      assert ((u_rtl.u_scrub.step == 2'd0) && !u_rtl.sram_scrub);
+  end
+
   // The SRAM below gives both copies the same free read data, which stands
   // for one SRAM only while both drive the same pins.
   always @* begin
