@@ -1,7 +1,5 @@
 // u_rx_fifo.g_sync[0].u_rd_sync.stage1 never reset, against spw_rx_fifo with rx_clk and clk_link free
-module rd_sync_stage1_never_reset_miter #(
-  parameter LOW_EDGES = 3
-) (
+module rd_sync_stage1_never_reset_miter (
   input wire       rx_clk,
   input wire       clk_link,
   input wire       rst_n,
@@ -10,23 +8,16 @@ module rd_sync_stage1_never_reset_miter #(
   input wire       rx_enable_request
 );
 
-  // rx_enable, a clk_link flop of the link state machine. Once low it stays
-  // low for at least LOW_EDGES clk_link edges. ErrorReset lasts 6.4 us.
+  // rx_enable, a clk_link flop of the link state machine, here with no
+  // minimum time in ErrorReset
   reg       rx_enable;
-  reg [1:0] low_edges;
   wire      rx_rst_n;
 
   always @(posedge clk_link or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       rx_enable <= 1'b0;
-      low_edges <= 2'd0;
-    end else begin
-      rx_enable <= rx_enable_request && (rx_enable || (low_edges >= LOW_EDGES - 1));
-      if (rx_enable)
-        low_edges <= 2'd0;
-      else if (low_edges != 2'd3)
-        low_edges <= low_edges + 2'd1;
-    end
+    else
+      rx_enable <= rx_enable_request;
   end
 
   // receiver reset, as in spw_rx_ds in functional mode
