@@ -703,7 +703,7 @@ analysis are also listed in ``signoff/pending``.
   the tool, and ``scripts/check_top_layer.tcl`` stands in.
 * The transmit-buffer store is clocked through 432 clock gates a partition,
   each with its test enable on ``scan_en``, so that every flop shifts.
-* Mutant 102 of the chip (the first stage of ``u_rmap_port0.u_sync_cfg``
-  stuck at 1) is caught by the unit bench of ``rmap_port0``
+* The chip's mutant with the first stage of ``u_rmap_port0.u_sync_cfg``
+  stuck at 1 is caught by the unit bench of ``rmap_port0``
   (``make bench-units``), which the sign-off's mutant count cannot include.
 * Scan capture under ``test_mode`` is neither timed nor simulated.

@@ -336,5 +336,6 @@ Records:
   workload before and after.
 * ``all-ones-start.rst``: the chip bench's failures from an all-ones start,
   traced to the simulator.
-* ``mutants.rst``: surviving mutants, the one a new check catches, the five
-  proved equivalent and the one still open.
+* ``mutants.rst``: surviving mutants named by their fault, the tests that
+  catch them, the eight proved equivalent, and the one that only the unit
+  bench of ``rmap_port0`` catches.

@@ -306,15 +306,18 @@ Mutants
 
 The RTL change moved the draw. The partition caught 27 of 30 and 17 of 20
 (29 and 17 in release 1.3). Its survivors 14, 90 and 104 are the mutants
-that ``make prove-mutants`` proves equivalent (``spw_port_13``, ``_90`` and
-``_106`` there, all passed again on commit db0d196's RTL), 96 is the
+that ``make prove-mutants`` proves equivalent (the proofs now named
+``rd_bin_always_follows``, ``null_sent_kept_on_disable`` and
+``rx_reset_stages_ignore_test_mode``, all passed again on commit db0d196's
+RTL), 96 is the
 inverted ``u_rxbuf.write`` (98 before), and 13
 (``u_rx_fifo.g_sync[0].u_rd_sync.stage1`` never reset) and 23
 (``u_rxbuf.dout_scrub`` never reset) are new. The testbench is locked, so no
 better test was added; the new ones were not tried for equivalence.
 The chip caught 30 of 30 and 16 of 20 (30 and 17 in release 1.3). Its
-survivors 101 and 109 are ``spw_router_101`` and ``_110`` of ``make
-prove-mutants`` (passed again), 102 is caught by ``make bench-units``, and 97
+survivors 101 and 109 are ``tbl_ack_q_never_reset`` and
+``timeout_age_ignored`` of ``make prove-mutants`` (passed again), 102 is
+caught by ``make bench-units``, and 97
 (``u_port2.rx_shown_valid`` never reset) is new and has no better test. The
 sign-off's own prover did not try the survivors, since the design now holds a
 cell it cannot model.

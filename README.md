@@ -85,6 +85,13 @@ Closed:
 - the hand-off views and the integration notes
 - stage stamps that hash paths relative to the repository, so a build folder
   serves any checkout
+- every surviving mutant of both levels, after release 1.4: a new trial set
+  of `spw_port_tb +test=cutoff` catches the inverted receive-buffer write,
+  `make prove-mutants` proves eight survivors equivalent, and `make
+  bench-units` catches the `rmap_port0` synchronizer stuck at 1. The
+  sign-off, whose prover cannot model the design, still counts the proved
+  ones: partition 27 of 30 and 18 of 20, chip 30 of 30 and 16 of 20
+  (`make mutants` on commit 13bd87c, `runs/mutants.rst`)
 
 Open:
 
@@ -117,13 +124,6 @@ Open:
   unchanged.
 - The north band is placed at 62.2% against the 52% plan, since its nine
   SRAMs fill 50.2% of it. It stays.
-- Surviving mutants with no better test, since the testbench is locked:
-  partition 13 (`u_rx_fifo.g_sync[0].u_rd_sync.stage1` never reset), 23
-  (`u_rxbuf.dout_scrub` never reset) and 96 (`u_rxbuf.write` inverted, 98 of
-  the earlier draw); chip 97 (`u_port2.rx_shown_valid` never reset).
-  Partition 14, 90 and 104 and chip 101 and 109 are the mutants proved
-  equivalent before (`make prove-mutants`), and chip 102 is caught by
-  `make bench-units`.
 - At a link reset the partner drops Din and Sin together, so that change of
   Din forms no edge. The link is being reset, and nothing is captured.
 - Scan capture is neither timed nor simulated.
