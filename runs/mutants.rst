@@ -57,7 +57,10 @@ The first column is run release-1.4 (``build/signoff/spw_port`` and
 commit 4665ea4 gave the same figures and survivors. The second is ``make
 mutants`` on commit 13bd87c, in ``build/ci/spw_port.mutants`` and
 ``build/ci/spw_router.mutants``. The later commits change only the proofs
-and the documents. The sign-off's own prover tried none of the survivors,
+and the documents, and ``make mutants`` repeated on commit d8822f6 gave the
+same figures and survivors, which those folders now hold. ``make
+bench-port``, ``bench-router`` and ``bench-units`` passed on that commit, and
+so did ``make prove-mutants``, in 2 min 34 s. The sign-off's own prover tried none of the survivors,
 because the design holds a cell it cannot model, so its count still
 includes the proved ones. From the partition's run, with the draw's number
 of the fault that the new trials catch:
