@@ -1,5 +1,5 @@
-// spw_port mutant 13 against spw_rx_fifo, with rx_clk and clk_link free
-module spw_port_13_miter #(
+// u_rx_fifo.rd_bin following the write pointer in every cycle, against spw_rx_fifo with rx_clk and clk_link free
+module rd_bin_always_follows_miter #(
   parameter LOW_EDGES = 3
 ) (
   input wire       rx_clk,
