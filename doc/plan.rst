@@ -70,7 +70,9 @@ The divided clocks leave their flops one clock-to-output late. The ``clk_core``
 tree is built to arrive with them, so that the skew at crossing endpoints stays
 within 0.7 ns. Every synchronous clock must arrive within 6.0 ns of the clock
 pad, partition trees included. Each partition builds its three synchronous
-trees to one stated insertion, and the top balances its own trees to it.
+trees to one insertion, that of its gated store branch. The top holds the
+partition's three clock pins level and balances its own trees to the
+partition's flops.
 
 Skew is measured flat, over both levels, by ``scripts/flat_timing.sh``. For
 every clock of a mode (``clk_core``, ``clk_link``, ``clk_cfg`` and ``rx_clk1``
@@ -101,10 +103,15 @@ with the RC of the layers that the router gave the clock nets did no better
 database the ECO stage extracts at slow and fast, pads every group of sinks
 on one driver, counted on its active edge, to within 0.15 ns of the latest
 sink of the three clocks, reroutes, and extracts again until nothing is left
-early (``flow/spw_router/eco_clock.tcl``). In the same rounds it balances
-``clk_scan`` in shift with a delay chain ahead of each partition's
-receive-clock mux and of the ``clk_link`` and ``clk_cfg`` muxes, whose trees
-skip their dividers in shift.
+early (``flow/spw_router/eco_clock.tcl``). A partition pin counts as its
+arrival plus the partition's insertion, and all three pins of a partition
+count with the same figure, the largest of the three in its slow view. In
+the same rounds it balances ``clk_scan`` in shift with a delay chain ahead
+of each partition's receive-clock mux and of the ``clk_link`` and
+``clk_cfg`` muxes, whose trees skip their dividers in shift. There the
+``clk_link`` and ``clk_cfg`` pins are brought level with the ``clk_core``
+pin, and each receive-clock branch to 0.25 ns ahead of the partition's
+``clk_core`` flops.
 
 ``rx_clk`` is asynchronous. Only three signals cross from it: the FIFO's Gray
 pointer, the activity flop (through ``sync_2ff`` into ``clk_core``) and the
@@ -171,6 +178,79 @@ Clock           Period     Source
 ``rx_clk1-4``   30.072 ns  ``Din xor Sin``, two bits a period, asynchronous
 ``clk_scan``    40.0 ns    pad, shift only
 =============== ========== ================================================
+
+Partition clock pins
+--------------------
+
+The partition's sign-off times the paths between ``clk_core``, ``clk_link``
+and ``clk_cfg`` with the three clock pins level. Inside the partition the
+three trees are built to the gated store branch (tree, clock gate and the
+``buf_8`` beside it), which is the longest. Buffers ahead of the ``clk_link``
+and ``clk_cfg`` roots bring their flops up to it but never past it, so the
+partition's insertion is that of the gated branch. Placement estimates put
+the gated branch 0.05 ns later, against the other two trees, than the
+routed layout does, and the estimate's target is lowered by as much. The
+receive SRAM's read port hangs on the ``clk_core`` macro tree beside the
+gates, and buffers bring it to the ``clk_core`` mean too, since the flat
+skew counts it as it arrives.
+
+The chip then has to keep the pins, not the flops behind them, together.
+Each pin counts with the same insertion, and the routed balancing pads a pin
+that trails the latest pin of its partition by 0.10 ns or more to within
+0.05 ns of it. The bound that the chip enforces is therefore 0.10 ns between
+the rising edges of a partition's three clock pins at the slow corner. The
+delay cells and the tree buffers do not scale alike, so the stage checks
+the fast corner as well: the three rising edges, and the lag of the
+``clk_core`` rising edge behind the ``clk_link`` and ``clk_cfg`` falling
+edges that open the lockup latches, must each stay within 0.10 ns, or the
+stage stops.
+
+The partition's hold uncertainty between these clocks is set from that bound:
+
+=============================================== ========
+Term                                            ns
+=============================================== ========
+hold uncertainty within one clock               0.05
+offset between the pins, bound above            0.10
+drive of the pins, partition model against chip 0.01
+hold uncertainty between the three clocks       0.16
+=============================================== ========
+
+The third term is the measured difference between the partition's own
+analysis, where a ``buf_8`` drives each clock port, and the flat analysis of
+the same sinks behind the chip's buffers, both on the partition's extraction.
+From the pin to ``scan_lockup_3`` and to the store flop ``store[29][1]`` of
+``u_port2`` it was 0.001 ns and 0.008 ns at fast (release 1.4).
+
+In scan shift one clock reaches all four pins, and the balancing holds the
+``clk_link`` and ``clk_cfg`` pins within 0.15 ns of the ``clk_core`` pin at
+slow and 0.3 ns at fast. The partition's shift constraints carry no term
+for that. Its paths between trees are the functional crossings, which its
+flow repairs with the uncertainty above and a hold margin of 0.15 ns, and
+scan hops between trees, which pass a lockup latch and have half a period.
+
+A scan flop's ``SCD`` keeps its hold check while ``scan_en`` is held at 0.
+The kit's Liberty conditions only the clock-to-output arcs on ``SCE``
+(``when`` and ``sdf_cond``). The setup and hold arcs of ``D`` and ``SCD``
+have neither, so case analysis cannot remove them. Both levels' sign-off
+and the flat check therefore keep the check in functional mode. There, a
+lockup latch on ``clk_cfg`` or ``clk_link`` opens on the falling edge that
+coincides with a ``clk_core`` rising edge, and its hold check into the next
+chain flop on ``clk_core`` is one of the crossings above. We meet it rather
+than cut it, since the pins are level.
+
+Hold reserve for a metal-only change
+------------------------------------
+
+A metal-only revision reroutes the nets that it changes, and the router
+moves neighbouring wires and clock trunks with them, but it cannot add a
+delay cell. Flat hold at the fast corner must therefore pass in both modes
+with a reserve of 0.03 ns. We size it for a hold path whose single-strength
+driver loses 10 fF of wire (about 60 um of Metal2 or Metal3), at 1.9 ps/fF at
+fast, while its capturing leaf net gains 20 fF behind a ``buf_8``, at
+0.26 ps/fF. That is 24 ps. Paths between flops on one clock pin of a
+partition need no reserve, because a top-level change leaves the
+partition's wires as they are and moves both ends with the pin.
 
 Link start-up and bit rate
 --------------------------

@@ -98,45 +98,59 @@ puts [format "post_cts: clk_core register tree takes %d balance buffers, mean ar
 
 # Tree balance
 # The top divides clk_link and clk_cfg from clk_core with aligned edges and
-# balances its own tree to one insertion for all three. Their trees here
-# are shallower than clk_core's, so buffers ahead of each root bring the
-# mean register arrival at the slow corner up to clk_core's. Without them
-# the clk_cfg status outputs miss hold in scan shift, where every tree
-# carries clk_scan and the port budgets count from its mean arrival.
-set target [mean_clock_arrival clk_core slow]
+# holds the three clock pins level, so every tree here must end at one
+# insertion. The gated store branch (tree, gate, buf_8) is the longest, and
+# the shallower clk_link and clk_cfg trees get buffers ahead of their roots
+# up to the clk_core mean at the slow corner. Without them the clk_cfg
+# status outputs miss hold in scan shift, where every tree carries clk_scan
+# and the port budgets count from its mean arrival.
+#
+# Placement estimates put clk_core 0.05 ns later against the other two
+# than the routed extraction does (release 1.4: means of 1.405, 1.485 and
+# 1.440 ns estimated, 1.302, 1.429 and 1.389 ns routed), because the gated
+# branches carry the long leaf wires. The target is lowered by that much.
+# A buffer is added only while the last step still fits below the target,
+# so the gated branch stays the latest and sets the partition's insertion.
+set routed_offset 0.05
+set target [expr {[mean_clock_arrival clk_core slow] - $routed_offset}]
 foreach clock {clk_link clk_cfg} {
   set pin_box [[$block findBTerm $clock] getBBox]
   set location [list [expr {double([$pin_box xMin]) / $dbu - 20}] [expr {double([$pin_box yCenter]) / $dbu}]]
   set arrival [mean_clock_arrival $clock slow]
+  set step 0.12
   set stage 0
-  while {$target - $arrival > 0.04 && $stage < 40} {
+  while {$target - $arrival >= $step && $stage < 40} {
     incr stage
     insert_buffer -net $clock -buffer_cell sg13g2_buf_4 -location $location \
       -buffer_name ${clock}_balance_$stage -net_name ${clock}_balance_$stage
     estimate_parasitics -placement
+    set previous $arrival
     set arrival [mean_clock_arrival $clock slow]
+    set step [expr {$arrival - $previous}]
   }
   puts [format "post_cts: %s takes %d balance buffers, mean arrival %.3f ns against %.3f ns" $clock $stage $arrival $target]
 }
 
-# Receive SRAM's clk_link pin
-# Port B of the SRAM is alone on the clk_link macro tree, two buffers from
-# the root. Once the store was gated it came 0.57 ns ahead of the clk_link
-# flops at the slow corner, against 0.19 ns in release 1.3, and the flat
-# skew counts that pin as it arrives. Buffers beside it bring it back to
-# 0.2 ns ahead of their mean.
+# Receive SRAM's read port
+# Port B of the SRAM, its clk_core read port, hangs on the clk_core macro
+# tree beside the clock gates, whose pins lead the flops by a gate and a
+# buffer, and the flat skew counts that pin as it arrives. Buffers beside
+# it bring it to within half a step of the clk_core mean at the slow
+# corner. Measured against the clk_link mean instead, it kept 0.39 ns ahead
+# of the clk_core flops once clk_link came down, and set a flat clk_core
+# skew of 0.743 ns at slow.
 set sram_pin [get_pins u_rxbuf.u_sram.u_macro/B_CLK]
 set sram_box [[sta::sta_to_db_pin $sram_pin] getBBox]
-set link_mean [mean_clock_arrival clk_link slow]
+set core_mean [mean_clock_arrival clk_core slow]
 set stage 0
-while {$link_mean - [get_property $sram_pin arrival_max_rise] > 0.24 && $stage < 12} {
+while {$core_mean - [get_property $sram_pin arrival_max_rise] > 0.06 && $stage < 12} {
   incr stage
   insert_buffer -load_pins $sram_pin -buffer_cell sg13g2_buf_4 \
     -location [list [expr {[$sram_box xMin] / double($dbu)}] [expr {[$sram_box yMin] / double($dbu) - 10.0}]] \
-    -buffer_name sram_link_balance_$stage -net_name sram_link_balance_$stage
+    -buffer_name sram_read_balance_$stage -net_name sram_read_balance_$stage
   estimate_parasitics -placement
 }
-puts [format "post_cts: SRAM port B takes %d balance buffers, arrival %.3f ns against a clk_link mean of %.3f ns" $stage [get_property $sram_pin arrival_max_rise] $link_mean]
+puts [format "post_cts: SRAM port B takes %d balance buffers, arrival %.3f ns against a clk_core mean of %.3f ns" $stage [get_property $sram_pin arrival_max_rise] $core_mean]
 detailed_placement
 
 # Repair

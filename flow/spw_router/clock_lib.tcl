@@ -35,3 +35,55 @@ proc partition_insertion {liberty {clocks {clk_core clk_link clk_cfg}}} {
   }
   return $insertion
 }
+
+# The partition's sign-off times its clk_core, clk_link and clk_cfg pins
+# level, and the paths between those clocks inside it keep only the hold
+# margin of its constraints. The top therefore holds the three pins level
+# too, not the flops behind them: each counts with the largest of the three
+# insertions, so that the latest tree sets the partition's target.
+proc level_insertion {insertion {clocks {clk_core clk_link clk_cfg}}} {
+  set latest [tcl::mathfunc::max {*}[lmap clock $clocks {dict get $insertion $clock}]]
+  foreach clock $clocks {
+    dict set insertion $clock $latest
+  }
+  return $insertion
+}
+
+# Offsets between a partition's clock pins at the fast corner, from the
+# pin file that eco_clock.tcl writes (port, pin, rising arrival, falling
+# arrival less half a period). For each partition: the spread of the three
+# rising edges, and how far the clk_core rising edge trails the clk_link
+# and clk_cfg falling edges, which open the lockup latches. Any of them
+# over the limit is an error.
+proc partition_pin_offsets {result limit} {
+  set file [open $result]
+  set text [read $file]
+  close $file
+  set edges {}
+  foreach line [split [string trim $text] \n] {
+    lassign $line port pin rise fall
+    dict set edges $port $pin [list $rise $fall]
+  }
+  set report {}
+  set over {}
+  foreach port {1 2 3 4} {
+    foreach pin {clk_core clk_link clk_cfg} {
+      if {![dict exists $edges $port $pin] || [llength [dict get $edges $port $pin]] != 2 || [lindex [dict get $edges $port $pin] 1] eq ""} {
+        error "no arrivals for u_port$port/$pin in $result"
+      }
+    }
+    set rises [lmap pin {clk_core clk_link clk_cfg} {lindex [dict get $edges $port $pin] 0}]
+    set spread [expr {[tcl::mathfunc::max {*}$rises] - [tcl::mathfunc::min {*}$rises]}]
+    set core_rise [lindex [dict get $edges $port clk_core] 0]
+    set link_lag [expr {$core_rise - [lindex [dict get $edges $port clk_link] 1]}]
+    set cfg_lag [expr {$core_rise - [lindex [dict get $edges $port clk_cfg] 1]}]
+    lappend report [format "u_port%d %.3f, clk_core after the falling edges %.3f and %.3f" $port $spread $link_lag $cfg_lag]
+    if {max($spread, $link_lag, $cfg_lag) > $limit} {
+      lappend over u_port$port
+    }
+  }
+  if {[llength $over]} {
+    error "partition pins more than $limit ns apart at fast in [join $over {, }]: [join $report {; }]"
+  }
+  return $report
+}

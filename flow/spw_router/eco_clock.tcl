@@ -22,24 +22,30 @@ if {[info exists ::env(ECO_CLOCK_EXTRACT)]} {
   exit
 }
 
-# Partition clock pins in shift
+# Partition clock pins in shift, or in func at the fast corner
 # The shift constraints cannot follow the functional ones in one session,
 # whose case analysis would stay, so each corner is timed in a session of
 # its own.
 if {[info exists ::env(ECO_CLOCK_SHIFT)]} {
-  lassign $::env(ECO_CLOCK_SHIFT) corner database parasitics result
+  lassign $::env(ECO_CLOCK_SHIFT) corner database parasitics result sdc
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
   read_db $database
   read_spef $parasitics
   set ::clock_tree_built 1
-  read_sdc $::env(SHIFT_SDC_FILE)
+  read_sdc [expr {$sdc eq "" ? $::env(SHIFT_SDC_FILE) : $sdc}]
   sta::worst_slack_cmd max
   set file [open $result w]
   foreach port {1 2 3 4} {
     foreach pin {rx_clk clk_core clk_link clk_cfg} {
-      puts $file [list $port $pin [get_property [get_pins u_port$port/$pin] arrival_max_rise]]
+      set pin_object [get_pins u_port$port/$pin]
+      set line [list $port $pin [get_property $pin_object arrival_max_rise]]
+      if {$sdc ne "" && $pin ne "rx_clk"} {
+        set half [expr {[get_property [get_clocks $pin] period] / 2.0}]
+        lappend line [expr {[get_property $pin_object arrival_max_fall] - $half}]
+      }
+      puts $file $line
     }
   }
   close $file
@@ -71,10 +77,10 @@ source $::env(FASTROUTE_TCL)
 set window 0.15
 # A partition's three clock pins are held closer to each other than the
 # window: its crossings between clk_core, clk_link and clk_cfg are timed
-# inside it with the pins level, and in run release-1.1 u_port3's clk_link
-# pin came 0.14 ns ahead of its clk_core pin at slow, each within the
-# window, where flat hold from clk_link to clk_core missed by 0.007 ns at
-# fast. Within a partition the latest pin sets the target.
+# inside it with the pins level, and its hold uncertainty between those
+# clocks allows for this much offset. The pins count with one insertion
+# (level_insertion), so this bounds the pins themselves. Within a partition
+# the latest pin sets the target.
 set partition_window 0.10
 set sram_offset 0.4
 # The partitions' pins are aimed this much ahead of the top's registers, all
@@ -87,7 +93,7 @@ set shift_limit_fast 0.3
 set max_rounds 7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]
+set insertion [level_insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]]
 foreach corner {slow fast} {
   dict set shift_insertion $corner [partition_insertion $::env(PARTITION_VIEWS)/spw_port_$corner.lib {clk_core clk_link clk_cfg rx_clk}]
 }
@@ -154,12 +160,14 @@ proc arrival_spread {sinks} {
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 
-# Partition flops in shift
+# Partition pins in shift
 # For each clock mux that clk_scan passes in shift, how much earlier its
-# branch reaches the partitions' flops than clk_core does, each pin's
-# arrival with the partition's own insertion. A receive-clock mux serves
-# one partition, and the clk_link and clk_cfg muxes take the mean of the
-# four. Pins padded in the current round count with their padding.
+# branch reaches the partition than clk_core does. A receive-clock mux
+# serves one partition, and its flops count with their own insertion
+# against the clk_core flops. The clk_link and clk_cfg muxes take the mean
+# of the four partitions' pin offsets, since the partition's shift sign-off
+# times those pins level. Pins padded in the current round count with their
+# padding.
 proc shift_gaps {result insertion {padding {}}} {
   set file [open $result]
   set text [read $file]
@@ -177,28 +185,25 @@ proc shift_gaps {result insertion {padding {}}} {
   foreach clock {link cfg} {
     set sum 0.0
     foreach port {1 2 3 4} {
-      set sum [expr {$sum + [dict get $flops $port clk_core] - [dict get $flops $port clk_$clock]}]
+      set sum [expr {$sum + [dict get $flops $port clk_core] - [dict get $insertion clk_core] \
+        - [dict get $flops $port clk_$clock] + [dict get $insertion clk_$clock]}]
     }
     dict set gaps u_clk_rst_ctrl.u_mux_$clock.u_cell [expr {$sum / 4.0}]
   }
   return $gaps
 }
 
-# The lead that a mux's branch keeps ahead of the clk_core flops in shift
 # Leads in shift
-# How far a mux's branch stays ahead of the partitions' clk_core flops in
-# shift at the slow corner; the fast corner must agree within its limit.
-# With every branch level with the clk_core flops (run release-1.1), flat
-# hold missed at fast inside the partitions on paths between their clocks:
-# rd_gray into the rx_clk synchronizers by 0.032 ns, and with those fixed by
-# a receive lead of 0.25 ns, paths launched by clk_link flops into clk_core
-# and clk_cfg flops by 0.007 ns on the sign-off extraction. The partition's
-# own shift sign-off times its four pins level, where its clk_link flops come
-# 0.255 ns after its clk_core flops at slow, so a clk_link branch 0.15 ns
-# late stays within what that sign-off met. With all four pins level the
-# clk_scan spread grew from 1.0 to 1.57 ns and hold still missed by 0.028 ns
-# at fast (a trial on this flow's build).
-set shift_leads {u_rx_clk_rec 0.25 u_mux_link -0.15 u_mux_cfg 0.0}
+# How far a mux's branch stays ahead of the partitions' clk_core flops, or
+# their clk_core pin, in shift at the slow corner; the fast corner must
+# agree within its limit. With the receive branches level with the clk_core
+# flops (run release-1.1), flat hold missed at fast by 0.032 ns from rd_gray
+# into the rx_clk synchronizers, so those keep a lead of 0.25 ns. The
+# clk_link and clk_cfg pins stand level with the clk_core pin, as the
+# partition's shift sign-off has them. With the clk_link pin 0.45 ns ahead
+# of the clk_core pin at fast (release 1.4), hold from u_txbuf.rd_seq[1] to
+# sw_tx_free[1] in u_port2 missed by 0.017 ns.
+set shift_leads {u_rx_clk_rec 0.25 u_mux_link 0.0 u_mux_cfg 0.0}
 proc mux_lead {mux} {
   foreach {pattern lead} $::shift_leads {
     if {[string first $pattern $mux] >= 0} {
@@ -568,6 +573,27 @@ dict for {mux gap} [dict get $shift_gap fast] {
     error [format "eco_clock: the flops behind %s and the clk_core flops %.3f ns apart in shift at the fast corner" $mux $gap]
   }
 }
+# Partition pins at the end
+# The window above binds the pins' rising edges at slow. At fast the
+# rising edges, and the clk_link and clk_cfg falling edges that open the
+# lockup latches, must keep within the same bound, which the partition's
+# hold uncertainty between its clocks allows for.
+set slow_spread {}
+foreach port {1 2 3 4} {
+  set rises [lmap pin {clk_core clk_link clk_cfg} {get_property [get_pins u_port$port/$pin] arrival_max_rise}]
+  lappend slow_spread [format "u_port%d %.3f" $port [expr {[tcl::mathfunc::max {*}$rises] - [tcl::mathfunc::min {*}$rises]}]]
+}
+puts "eco_clock: partition pins' rising edges at slow in func spread over (ns): [join $slow_spread {, }]"
+set result $::env(OBJECTS_DIR)/eco_clock_pins_func_fast.txt
+file delete $result
+clock_session ECO_CLOCK_SHIFT [list fast $database $::env(OBJECTS_DIR)/eco_clock_round${round}_fast.spef $result $::env(CHIP_SDC)] \
+  5_4_clock_pins_func_fast.log
+if {[catch {partition_pin_offsets $result $partition_window} report]} {
+  write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
+  error "eco_clock: $report"
+}
+puts "eco_clock: partition pins at fast in func (ns): [join $report {, }]"
+
 puts [format "eco_clock: settled in round %d, %d sinks at slow %.3f to %.3f ns, %d cells added, %d made faster, %d s" \
   $round [dict size $sinks] $earliest $latest [expr {$split_groups + $padding_cells + $shift_cells}] $trimmed_cells [expr {[clock seconds] - $stage_start}]]
 

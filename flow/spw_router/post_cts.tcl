@@ -136,7 +136,7 @@ if {$partition_buffers != 12} {
 }
 estimate_parasitics -placement
 
-set insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]
+set insertion [level_insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]]
 set target [tcl::mathfunc::max {*}[dict values [clock_means $roots]]]
 foreach clock {clk_core clk_link clk_cfg} {
   foreach pin [get_pins -quiet "*/$clock"] {
