@@ -199,21 +199,23 @@ Each pin counts with the same insertion, and the routed balancing pads a pin
 that trails the latest pin of its partition by 0.10 ns or more to within
 0.05 ns of it. The bound that the chip enforces is therefore 0.10 ns between
 the rising edges of a partition's three clock pins at the slow corner. The
-delay cells and the tree buffers do not scale alike, so the stage checks
-the fast corner as well: the three rising edges, and the lag of the
-``clk_core`` rising edge behind the ``clk_link`` and ``clk_cfg`` falling
-edges that open the lockup latches, must each stay within 0.10 ns, or the
-stage stops.
+delay cells and the tree buffers do not scale alike, so the same pins spread
+wider at fast (up to 0.137 ns in run pins-level). The stage therefore checks
+the fast corner against a bound of its own: the three rising edges, and the
+lag of the ``clk_core`` rising edge behind the ``clk_link`` and ``clk_cfg``
+falling edges that open the lockup latches, must each stay within 0.15 ns,
+or the stage stops.
 
-The partition's hold uncertainty between these clocks is set from that bound:
+Hold matters at fast, so the partition's hold uncertainty between these
+clocks is set from the fast bound:
 
 =============================================== ========
 Term                                            ns
 =============================================== ========
 hold uncertainty within one clock               0.05
-offset between the pins, bound above            0.10
+offset between the pins at fast, bound above    0.15
 drive of the pins, partition model against chip 0.01
-hold uncertainty between the three clocks       0.16
+hold uncertainty between the three clocks       0.21
 =============================================== ========
 
 The third term is the measured difference between the partition's own

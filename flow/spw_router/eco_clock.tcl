@@ -82,6 +82,10 @@ set window 0.15
 # (level_insertion), so this bounds the pins themselves. Within a partition
 # the latest pin sets the target.
 set partition_window 0.10
+# The delay cells and the tree buffers do not scale alike, so at fast the
+# same pins spread wider (up to 0.137 ns in run pins-level, trial 2). The
+# partition's hold margin is sized for this bound at fast.
+set partition_window_fast 0.15
 set sram_offset 0.4
 # The partitions' pins are aimed this much ahead of the top's registers, all
 # three together. The link outputs leave from the partitions' clk_link flops
@@ -588,7 +592,7 @@ set result $::env(OBJECTS_DIR)/eco_clock_pins_func_fast.txt
 file delete $result
 clock_session ECO_CLOCK_SHIFT [list fast $database $::env(OBJECTS_DIR)/eco_clock_round${round}_fast.spef $result $::env(CHIP_SDC)] \
   5_4_clock_pins_func_fast.log
-if {[catch {partition_pin_offsets $result $partition_window} report]} {
+if {[catch {partition_pin_offsets $result $partition_window_fast} report]} {
   write_db $::env(RESULTS_DIR)/5_4_clock-failed.odb
   error "eco_clock: $report"
 }
