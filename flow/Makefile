@@ -38,8 +38,8 @@ synth_INPUTS := $(PORT_SETTINGS) $(PORT_RTL) \
   $(PORT_DIR)/check_constraints.tcl $(PORT_DIR)/check_timing_setup.tcl
 floorplan_INPUTS := $(PORT_STAMPS)/synth.hash $(PORT_SETTINGS) $(PORT_SRAM_LEF) \
   $(addprefix $(PORT_DIR)/,tracks.tcl fastroute.tcl scan_replace.tcl pins.tcl macro_place.tcl tapcell.tcl pdn.tcl check_supply.tcl)
-place_INPUTS := $(PORT_STAMPS)/floorplan.hash $(PORT_SETTINGS) \
-  $(addprefix $(PORT_DIR)/,scan_stitch.tcl link_flops.tcl place_repair.tcl check_placed.tcl check_supply.tcl check_timing_setup.tcl)
+place_INPUTS := $(PORT_STAMPS)/floorplan.hash $(PORT_SETTINGS) $(FLOW_DIR)/spares.tcl \
+  $(addprefix $(PORT_DIR)/,scan_stitch.tcl link_flops.tcl spares.tcl place_repair.tcl check_placed.tcl check_supply.tcl check_timing_setup.tcl)
 cts_INPUTS := $(PORT_STAMPS)/place.hash $(PORT_SETTINGS) $(PORT_DIR)/post_cts.tcl $(FLOW_DIR)/clock_fanout.tcl
 grt_INPUTS := $(PORT_STAMPS)/cts.hash $(PORT_SETTINGS) $(PORT_DIR)/fastroute.tcl
 route_INPUTS := $(PORT_STAMPS)/grt.hash $(PORT_SETTINGS)

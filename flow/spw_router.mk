@@ -52,8 +52,8 @@ CHIP_synth_INPUTS := $(CHIP_STAMPS)/abstract.hash $(CHIP_SETTINGS) $(CHIP_RTL) \
 CHIP_floorplan_INPUTS := $(CHIP_STAMPS)/synth.hash $(CHIP_SETTINGS) \
   $(addprefix $(CHIP_DIR)/,scan_replace.tcl scan_clock.tcl fastroute.tcl pad.tcl keepout.tcl macro_place.tcl rows.tcl pdn.tcl check_supply.tcl) \
   $(CHIP_FLOW_DIR)/spw_port/tracks.tcl
-CHIP_place_INPUTS := $(CHIP_STAMPS)/floorplan.hash $(CHIP_SETTINGS) \
-  $(addprefix $(CHIP_DIR)/,scan_stitch.tcl check_placed.tcl check_supply.tcl check_timing_setup.tcl)
+CHIP_place_INPUTS := $(CHIP_STAMPS)/floorplan.hash $(CHIP_SETTINGS) $(CHIP_FLOW_DIR)/spares.tcl \
+  $(addprefix $(CHIP_DIR)/,spares.tcl scan_stitch.tcl check_placed.tcl check_supply.tcl check_timing_setup.tcl)
 CHIP_cts_INPUTS := $(CHIP_STAMPS)/place.hash $(CHIP_SETTINGS) $(CHIP_DIR)/post_cts.tcl $(CHIP_FLOW_DIR)/clock_fanout.tcl \
   $(CHIP_ROOT)/constraints/spw_router_func.sdc
 CHIP_grt_INPUTS := $(CHIP_STAMPS)/cts.hash $(CHIP_SETTINGS) $(CHIP_DIR)/pre_global_route.tcl $(CHIP_DIR)/partition_antennas.tcl

@@ -33,13 +33,42 @@ foreach database [list $port_database $chip_database] {
   }
 }
 
+# Planned cell counts
+# A plan file, named by CELLS_PLAN, holds lines of a name and a count:
+# cells_chip and tolerance_pct, and optionally cells_partition and cells_top.
+# Without it the chip's figure comes from CELLS_TARGET and
+# CELLS_TOLERANCE_PCT.
+set plan [dict create cells_chip [setting CELLS_TARGET 79000] tolerance_pct [setting CELLS_TOLERANCE_PCT 5]]
+set plan_file [setting CELLS_PLAN ""]
+if {$plan_file ne ""} {
+  if {![file readable $plan_file]} {
+    fail "plan file $plan_file is missing"
+  }
+  set handle [open $plan_file]
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    set line [string trim [regsub {#.*} $line {}]]
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(cells_chip|cells_partition|cells_top|tolerance_pct)\s+([0-9][0-9,]*(\.[0-9]+)?)$} $line -> name value]} {
+      fail "$plan_file:$number is not a known figure: $line"
+    }
+    dict set plan $name [string map {, {}} $value]
+  }
+  close $handle
+}
+
 # Instances by kind, with their areas
 # A standard cell is any instance that is not a filler, decap, tap cell, pad
 # (or its bond pad, corner or pad filler), SRAM or partition. Tie cells and
-# the flow's repair buffers count, and are shown apart as well.
+# the flow's repair buffers count, and are shown apart as well. Spare cells
+# (spare_*, their tie cells included) are counted apart and not among the
+# cells; the revision cells are functional and shown apart as well.
 proc classify {block} {
   set tally [dict create]
-  foreach kind {cells ties repair_buffers srams partitions pads pad_spacers bond_pads fillers taps} {
+  foreach kind {cells ties repair_buffers revision spares spare_flops srams partitions pads pad_spacers bond_pads fillers taps} {
     dict set tally $kind 0
     dict set tally ${kind}_area 0.0
   }
@@ -48,7 +77,12 @@ proc classify {block} {
     set master [$inst getMaster]
     set name [$master getName]
     set type [$master getType]
-    if {$name eq "spw_port"} {
+    if {[string match spare_* [$inst getName]]} {
+      set kind spares
+      if {[$master isSequential]} {
+        dict incr tally spare_flops
+      }
+    } elseif {$name eq "spw_port"} {
       set kind partitions
     } elseif {[$master isBlock]} {
       set kind srams
@@ -69,6 +103,9 @@ proc classify {block} {
       }
       if {[$inst getSourceType] eq "TIMING" && [string match sg13g2_buf_* $name]} {
         dict incr tally repair_buffers
+      }
+      if {[string match u_cfg_regs.u_revision.* [$inst getName]]} {
+        dict incr tally revision
       }
     }
     dict incr tally $kind
@@ -112,25 +149,35 @@ foreach name {PARTITION_MARGIN PARTITION_GAP} {
 source $root/flow/spw_router/regions.tcl
 
 # Instances of both levels
-set kinds {cells ties repair_buffers srams partitions pads pad_spacers bond_pads fillers taps all}
+set kinds {cells ties repair_buffers revision spares spare_flops srams partitions pads pad_spacers bond_pads fillers taps all}
 set table [list [format "%-16s %10s %10s" instances spw_port spw_router]]
 foreach kind $kinds {
   lappend table [format "%-16s %10d %10d" $kind [dict get $port $kind] [dict get $chip $kind]]
 }
-lappend table "cells are all instances but fillers, decaps, taps, pads, bond pads, pad corners and fillers, SRAMs and partitions" \
-  "ties and repair_buffers are counted among the cells"
+lappend table "cells are all instances but spares, fillers, decaps, taps, pads, bond pads, pad corners and fillers, SRAMs and partitions" \
+  "ties, repair_buffers and revision are counted among the cells, spare_flops among the spares"
 puts [join $table \n]
 
 # Cell count
 set partitions [dict get $chip partitions]
 set chip_cells [expr {[dict get $chip cells] + $partitions * [dict get $port cells]}]
-set target [setting CELLS_TARGET 79000]
-set tolerance [setting CELLS_TOLERANCE_PCT 5]
-set low [expr {round($target * (1.0 - $tolerance / 100.0))}]
-set high [expr {round($target * (1.0 + $tolerance / 100.0))}]
+set chip_spares [expr {[dict get $chip spares] + $partitions * [dict get $port spares]}]
+set tolerance [dict get $plan tolerance_pct]
+proc judge_count {item value target} {
+  global tolerance
+  set low [expr {round($target * (1.0 - $tolerance / 100.0))}]
+  set high [expr {round($target * (1.0 + $tolerance / 100.0))}]
+  judge $item $value $low..$high [expr {$value >= $low && $value <= $high}]
+}
 puts "chip cells = [dict get $chip cells] + $partitions x [dict get $port cells] = $chip_cells"
+puts "chip spares = [dict get $chip spares] + $partitions x [dict get $port spares] = $chip_spares, apart from the cells"
 judge partitions $partitions ==4 [expr {$partitions == 4}]
-judge cells_chip $chip_cells $low..$high [expr {$chip_cells >= $low && $chip_cells <= $high}]
+judge_count cells_chip $chip_cells [dict get $plan cells_chip]
+foreach {item level} {cells_partition port cells_top chip} {
+  if {[dict exists $plan $item]} {
+    judge_count $item [dict get [set $level] cells] [dict get $plan $item]
+  }
+}
 
 # SRAMs
 set chip_srams [expr {[dict get $chip srams] + $partitions * [dict get $port srams]}]
@@ -157,7 +204,7 @@ if {$partition_master eq "NULL"} {
 # partitions counted full.
 set util_max [setting CELLS_UTIL_MAX_PCT 70]
 set port_core [$port_block getCoreArea]
-set port_used [expr {[dict get $port cells_area] + [dict get $port srams_area]}]
+set port_used [expr {[dict get $port cells_area] + [dict get $port spares_area] + [dict get $port srams_area]}]
 set port_util [expr {100.0 * $port_used / [rect_area $port_core]}]
 judge utilization_partition [format %.1f%% $port_util] <=$util_max% [expr {$port_util <= $util_max}]
 
@@ -168,7 +215,7 @@ set corner_height [expr {min($corner_y1, [$core yMax]) - max($corner_y0, [$core 
 set corner_area [expr {$corner_width > 0 && $corner_height > 0 ? double($corner_width) * $corner_height : 0.0}]
 set l_core [expr {[rect_area $core] - $corner_area}]
 set partition_area [dict get $chip partitions_area]
-set chip_used [expr {[dict get $chip cells_area] + [dict get $chip srams_area] + $partition_area}]
+set chip_used [expr {[dict get $chip cells_area] + [dict get $chip spares_area] + [dict get $chip srams_area] + $partition_area}]
 set chip_util [expr {100.0 * $chip_used / $l_core}]
 set chip_util_max [expr {100.0 * ($partition_area + $util_max / 100.0 * ($l_core - $partition_area)) / $l_core}]
 judge utilization_chip_core [format %.1f%% $chip_util] <=[format %.1f%% $chip_util_max] [expr {$chip_util <= $chip_util_max}]
@@ -188,10 +235,12 @@ file mkdir $out_dir
 set summary [open $out_dir/summary.txt w]
 puts $summary "partition $port_database"
 puts $summary "chip $chip_database"
+puts $summary "plan [expr {$plan_file eq "" ? "from CELLS_TARGET" : $plan_file}]: [join [lmap {name value} $plan {string cat $name " " $value}] {, }]"
 puts $summary ""
 puts $summary [join $table \n]
 puts $summary ""
 puts $summary "chip cells = [dict get $chip cells] + $partitions x [dict get $port cells] = $chip_cells"
+puts $summary "chip spares = [dict get $chip spares] + $partitions x [dict get $port spares] = $chip_spares, apart from the cells"
 puts $summary [join $areas \n]
 puts $summary ""
 puts $summary [join $results \n]

@@ -432,6 +432,112 @@ dict for {region region_box} $regions {
   }
 }
 
+# Spare cells
+# Near the register file and the RMAP target the spares must cover the
+# planned CONTROL[3] change, whose trial synthesis is given in the
+# integration notes (Spare cells), with a third to spare of every kind.
+proc pass {text} {
+  puts "ok: $text"
+}
+source $root/scripts/check_spares.tcl
+lassign [check_spare_cells $block] spare_gates spare_flops
+set reach [expr {150 * $dbu}]
+proc flop_centre {pattern} {
+  set count 0
+  set sum_x 0
+  set sum_y 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+      lassign [$inst getLocation] x y
+      incr count
+      incr sum_x $x
+      incr sum_y $y
+    }
+  }
+  return [expr {$count ? [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] : {}}]
+}
+foreach {block_name pattern patch} {
+  u_cfg_regs u_cfg_regs.* {sg13g2_inv_* 3 sg13g2_nand2_* 3 sg13g2_nor2_* 4 sg13g2_a21o_* 1 sg13g2_mux2_* 1 flops 1}
+  u_rmap_target u_rmap_target.st* {sg13g2_inv_* 9 sg13g2_nand2_* 3 sg13g2_nor2_* 7 sg13g2_a21o_* 4 flops 0}
+} {
+  set centre [flop_centre $pattern]
+  if {![llength $centre]} {
+    miss "no flops of $block_name to place spares by"
+    continue
+  }
+  lassign $centre x0 y0
+  set near {}
+  foreach inst [concat $spare_gates $spare_flops] {
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $reach} {
+      lappend near $inst
+    }
+  }
+  set short {}
+  set found {}
+  dict for {kind needed} $patch {
+    set count 0
+    foreach inst $near {
+      if {$kind eq "flops" ? [[$inst getMaster] isSequential] : [string match $kind [[$inst getMaster] getName]]} {
+        incr count
+      }
+    }
+    set cover [expr {int(ceil($needed * 4 / 3.0))}]
+    lappend found "$count $kind"
+    if {$count < $cover} {
+      lappend short "$count $kind for $cover"
+    }
+  }
+  if {[llength $short]} {
+    miss "spares within 150 um of $block_name fall short: [join $short {, }]"
+  } else {
+    pass "spares within 150 um of $block_name: [join $found {, }]"
+  }
+}
+
+# Revision cells
+# Each bit's tie-high and tie-low cells stand side by side, dont_touch, and
+# exactly one of them drives the ID read logic, giving revision 0x01.
+set revision 0x01
+set faults {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  set driving {}
+  set pair {}
+  foreach side {u_high u_low} {
+    set inst [$block findInst "u_cfg_regs.u_revision.g_bit\\\[$bit\\\].$side"]
+    if {$inst eq "NULL"} {
+      lappend faults "bit $bit has no $side"
+      continue
+    }
+    lappend pair $inst
+    if {![$inst isDoNotTouch]} {
+      lappend faults "[$inst getName] is not dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend driving $side
+        foreach sink [[$iterm getNet] getITerms] {
+          if {[$sink isInputSignal] && [distance_um $inst [$sink getInst]] > 30.0} {
+            lappend faults "[$inst getName] is [format %.0f [distance_um $inst [$sink getInst]]] um from its load"
+          }
+        }
+      }
+    }
+  }
+  set expected [expr {($revision >> $bit) & 1 ? "u_high" : "u_low"}]
+  if {$driving ne $expected} {
+    lappend faults "bit $bit is driven by '$driving', not $expected"
+  }
+  if {[llength $pair] == 2 && [distance_um {*}$pair] > 10.0} {
+    lappend faults "the cells of bit $bit are [format %.1f [distance_um {*}$pair]] um apart"
+  }
+}
+if {[llength $faults]} {
+  miss "[llength $faults] faults on the revision cells: [lrange $faults 0 4]"
+} else {
+  pass "16 revision cells dont_touch, side by side in pairs, revision $revision"
+}
+
 if {[llength $misses]} {
   puts "check_chip_floorplan: [llength $misses] misses in [file tail $database]"
   exit 1

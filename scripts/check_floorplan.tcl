@@ -418,6 +418,40 @@ foreach port {spw_dout spw_sout} {
   }
 }
 
+# Spare cells
+# Gates in every third of the core's width and in both halves of its
+# height, and spare flops on every clock port.
+source [file join [file dirname [info script]] check_spares.tcl]
+lassign [check_spare_cells $block] spare_gates spare_flops
+set thirds {}
+set halves {}
+foreach inst $spare_gates {
+  lassign [$inst getLocation] x y
+  dict set thirds [expr {min(2, 3 * ($x - [$core xMin]) / [$core dx])}] 1
+  dict set halves [expr {min(1, 2 * ($y - [$core yMin]) / [$core dy])}] 1
+}
+if {[dict size $thirds] == 3 && [dict size $halves] == 2} {
+  pass "spare gates in every third of the width and both halves of the height"
+} else {
+  miss "spare gates cover [dict size $thirds] of 3 thirds of the width and [dict size $halves] of 2 halves of the height"
+}
+set spare_ports {}
+foreach inst $spare_flops {
+  lassign [clock_source $inst CLK] port inverted
+  dict incr spare_ports $port
+}
+set bare {}
+foreach port $clock_ports {
+  if {![dict exists $spare_ports $port]} {
+    lappend bare $port
+  }
+}
+if {[llength $bare]} {
+  miss "no spare flop on [join $bare {, }]"
+} else {
+  pass "spare flops on every clock port: [join [lmap {port count} $spare_ports {string cat $count " " $port}] {, }]"
+}
+
 if {$misses} {
   puts "check_floorplan: $misses misses"
   exit 1

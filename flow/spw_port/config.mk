@@ -65,6 +65,7 @@ export POST_PDN_TCL = $(PARTITION_DIR)/check_supply.tcl
 # Placement
 export PLACE_DENSITY ?= 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PARTITION_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/spares.tcl
 export PRE_GLOBAL_PLACE_TCL = $(PARTITION_DIR)/link_flops.tcl
 export POST_DETAIL_PLACE_TCL = $(PARTITION_DIR)/place_repair.tcl
 

@@ -32,6 +32,43 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# Revision cells
+# The floorplan next removes unloaded cells (eliminate_dead_logic) and gives
+# every tie load a tie cell of its own (repair_tie_fanout), which would drop
+# the unused cell of each pair and move the other away. Both are held from
+# here on. global_connect passes over dont_touch cells, so their supply pins
+# are joined here first.
+proc supply_net {name type} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSpecial
+    $net setSigType $type
+  }
+  return $net
+}
+
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {[string match u_cfg_regs.u_revision.* [$inst getName]]} {
+    foreach {pin type} {VDD POWER VSS GROUND} {
+      set iterm [$inst findITerm $pin]
+      $iterm connect [supply_net $pin $type]
+      $iterm setSpecial
+    }
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_cells
+  }
+}
+if {$revision_cells != 16} {
+  error "$revision_cells revision cells found in u_cfg_regs.u_revision, not 16"
+}
+
 set scan_enable [pad_net u_pad_scan_en p2c]
 if {$scan_enable eq "NULL"} {
   error "the scan_en pad has no net"

@@ -1,6 +1,9 @@
 # Chains 0 and 1 through the top's own flops, stitched by location after
 # global placement
 
+# Spare cells first, so that the spare flops join the chains
+source $::env(CHIP_DIR)/spares.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
