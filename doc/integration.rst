@@ -278,6 +278,174 @@ A shift at 25 MHz goes like this:
 Only shifting is timed and simulated. A capture cycle with ``scan_en`` low
 under ``test_mode`` is timed by neither mode and has not been run.
 
+Spare cells and revision
+------------------------
+
+Both levels carry spare cells for a metal-only change, about 1% of their
+cells. They are added after global placement, so they stand among the logic
+that a change is likely to touch, and every spare instance is named
+``spare_*``. ``scripts/check_cells.tcl`` counts them apart from the functional
+cells, which alone are held to the planned size.
+
+A group holds fifteen gates and a diode, kept ``dont_touch`` so that no repair
+removes or resizes them. Their inputs are tied low, one ``sg13g2_tielo`` for
+every eight inputs, and their outputs are open. The spare flops are
+``sg13g2_sdfrbpq_1`` on the root net of their clock, placed before the clock
+tree so that the tree balances them. They are not ``dont_touch``, because the
+tree builder stops on such a flop (ODB-0370). Each has ``D`` tied low and
+``RESET_B`` tied high by a ``sg13g2_tiehi`` that stands beside a functional
+flop on the domain's reset net, and each lies on a scan chain between two
+flops of its own clock tree, so a flop put to use stays in its chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - In each group
+     - ``spw_port`` (5 groups)
+     - Top of ``spw_router`` (10 groups)
+   * - ``sg13g2_inv_1``
+     - 3
+     - 15
+     - 30
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 10
+     - 20
+   * - ``sg13g2_nor2_1``
+     - 3
+     - 15
+     - 30
+   * - ``sg13g2_a21o_1``
+     - 2
+     - 10
+     - 20
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - 5
+     - 10
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 5
+     - 10
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 5
+     - 10
+   * - ``sg13g2_buf_4``
+     - 1
+     - 5
+     - 10
+   * - ``sg13g2_antennanp``
+     - 1
+     - 5
+     - 10
+   * - ``sg13g2_tielo`` for the gates
+     - 4
+     - 20
+     - 40
+   * - ``sg13g2_sdfrbpq_1``
+     -
+     - 8, two on each of ``clk_core``, ``clk_link``, ``clk_cfg`` and ``rx_clk``
+     - 7, four on ``clk_cfg``, two on ``clk_core``, one on ``clk_link``
+   * - ``sg13g2_tielo`` and ``sg13g2_tiehi`` for the flops
+     -
+     - 16
+     - 14
+   * - All spare instances
+     -
+     - 119 (1.0% of 11,627 cells)
+     - 211 (1.2% of 18,233 cells)
+
+In the partition three groups stand a quarter of the way up the core, at a
+sixth, a half and five sixths of its width, and two at seven tenths of its
+height, at 30% and 70% of the width. The spare flops of each clock stand
+beside its flops nearest 30% and 70% of the width, at 40% of the height. In the top the groups go where the
+planned change needs them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top region
+     - Groups
+     - Spare flops
+   * - ``u_cfg_regs`` (register file), 60 um either side of its flops' centre
+     - 2
+     - 2 on ``clk_cfg``
+   * - ``u_switch.u_table`` (routing table)
+     - 1
+     - 1 on ``clk_core``
+   * - ``u_rmap_target``, on a ring of 60 um round the centre of its status,
+       state and staging flops
+     - 4
+     - 2 on ``clk_cfg``
+   * - ``u_rmap_port0``
+     - 1
+     -
+   * - ``u_pktmem`` (packet memory rows)
+     - 1
+     - 1 on ``clk_core``
+   * - ``u_switch`` outputs
+     - 1
+     -
+   * - ``u_clk_rst_ctrl``
+     -
+     - 1 on ``clk_link``
+
+The ID register's low byte comes from ``rtl/lib/metal_rev.v`` (``u_revision``
+in ``u_cfg_regs``): for each of its eight bits a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` cell, of which only one drives the ID read logic. The
+floorplan step removes unloaded cells and gives every tie load a tie cell of
+its own, so ``flow/spw_router/scan_replace.tcl`` joins the sixteen cells to
+the supply and makes them ``dont_touch`` before that step. After global
+placement each pair is fixed on free sites side by side, in the row of the
+gate that it drives. The revision is 0x01, so the ID reads 0x52545201.
+
+A metal-only change uses these cells without moving any other. The new logic
+is mapped onto the spare gates nearest the logic it joins, each used input is
+moved from its tie net to the new net, and the tie cell stays in place for the
+inputs that remain tied. A spare flop is put to use by moving ``D`` to its new
+logic, ``RESET_B`` from its tie cell to the reset pin beside it and ``CLK``
+where a gated clock is wanted, while its scan path is kept. A long new wire
+into a single gate input takes the group's diode on that input, since a reroute
+of metal alone cannot add one. A revision step moves each changed bit's load
+from one cell of its pair to the other, over a few microns of Metal1 or
+Metal2.
+
+The spares by the register file and the RMAP target are sized from a trial
+synthesis of the planned change, CONTROL[3] (table write protection, refusing
+writes and read-modify-writes to the routing-table region with status 10)
+and ID 0x52545202. The changed RTL was synthesized with the flow's own Yosys
+step. It gave one flop more (2,878), while the other cells moved by a few
+hundred either way as ABC mapped the whole top afresh, so the patch itself was
+synthesized on its own from the signals it taps, mapped onto the spare kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the change
+     - Cells
+     - Spares within 150 um
+   * - ``u_cfg_regs``: CONTROL[3] and its read-back
+     - 1 flop, 3 inverters, 3 NAND2, 4 NOR2, 1 ``a21o``, 1 MUX2
+     - 2 flops, 6 inverters, 4 NAND2, 6 NOR2, 4 ``a21o``, 2 MUX2
+   * - ``u_rmap_target``: status 10 for a protected table access
+     - 9 inverters, 3 NAND2, 7 NOR2, 4 ``a21o``
+     - 2 flops, 12 inverters, 8 NAND2, 12 NOR2, 8 ``a21o``
+   * - Revision 0x02
+     - none (bits 0 and 1 move to their other cell)
+     - the revision pairs
+
+Every kind is covered with at least a third to spare (4 NAND2 for 3 in the
+register file, 12 inverters for 9 in the RMAP target), and
+``scripts/check_chip_floorplan.tcl`` holds the placed chip to that. On the
+release 1.4 placement the new wires are about 1.3 mm long in all: 750 um from
+the CONTROL flops to the RMAP header check, 390 um from the RMAP target's
+``bus_wdata[3]`` flop to CONTROL[3] and 160 um to the read-back flop
+``reg_rdata[3]``, each into one gate input, and the rest lie within 100 um of
+their block. The 750 um wire is the one that needs a spare diode, and it can
+be driven by the group's ``sg13g2_buf_4``.
+
 Kept corner
 -----------
 

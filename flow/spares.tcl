@@ -130,11 +130,12 @@ proc spares::group {name x y} {
 }
 
 # A scan flop beside a functional flop of its clock
-# D is tied low, and RESET_B is tied high by a tie cell beside the
+# D is tied low, and RESET_B is tied high by a tie cell fixed beside the
 # neighbour, whose RESET_B is on the domain's reset net, so that a metal-only
-# change reaches that net over a few microns. The flop itself stays free of
+# change reaches that net over a few microns. SCE shares the neighbour's
+# scan enable net, behind the same buffers. The flop itself stays free of
 # dont_touch, which stops the tree builder (ODB-0370).
-proc spares::flop {name neighbour clock_net scan_enable} {
+proc spares::flop {name neighbour clock_net} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [master sg13g2_sdfrbpq_1] $name]
   lassign [$neighbour getLocation] x y
@@ -142,15 +143,77 @@ proc spares::flop {name neighbour clock_net scan_enable} {
   set pitch [[master sg13g2_inv_1] getHeight]
   put $inst [expr {$x + $width}] $y
   [$inst findITerm CLK] connect $clock_net
-  [$inst findITerm SCE] connect $scan_enable
+  [$inst findITerm SCE] connect [[$neighbour findITerm SCE] getNet]
   set data_net [tie ${name}_data_tie sg13g2_tielo [expr {$x + $width}] [expr {$y + $pitch}]]
-  set reset_net [tie ${name}_reset_tie sg13g2_tiehi $x [expr {$y + $pitch}]]
+  set reset_net [tie ${name}_reset_tie sg13g2_tiehi $x $y]
   [$inst findITerm D] connect $data_net
   [$inst findITerm RESET_B] connect $reset_net
+
+  # Detailed placement moved a free reset tie up to 30 um away.
+  set reset_tie [$block findInst ${name}_reset_tie]
+  lassign [free_site $x $y [[$reset_tie getMaster] getWidth]] site_x site_y orient
+  $reset_tie setOrient $orient
+  $reset_tie setLocation $site_x $site_y
+  $reset_tie setPlacementStatus FIRM
+
   $data_net setDoNotTouch 1
   $reset_net setDoNotTouch 1
   incr ::spares::flops
   return $inst
+}
+
+# Free sites in the row nearest (x, y) for a cell of the given width,
+# searched outwards from x past fixed cells and hard blockages
+proc spares::free_site {x y width} {
+  set block [ord::get_db_block]
+  set best "NULL"
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
+      continue
+    }
+    set distance [expr {abs([$box yMin] - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $row
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    error "spares: no row at ([expr {$x / [$block getDbUnitsPerMicron]}], [expr {$y / [$block getDbUnitsPerMicron]}])"
+  }
+  set box [$best getBBox]
+  set taken {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    if {![$blockage isSoft] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
+      lappend taken [list [$other xMin] [$other xMax]]
+    }
+  }
+  set site [[$best getSite] getWidth]
+  set start [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
+  for {set step 0} {$step < 400} {incr step} {
+    set left [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+    if {$left < [$box xMin] || $left + $width > [$box xMax]} {
+      continue
+    }
+    set free 1
+    foreach span $taken {
+      if {$left < [lindex $span 1] && $left + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $left [$box yMin] [$best getOrient]]
+    }
+  }
+  error "spares: no free sites near ([expr {$x / [$block getDbUnitsPerMicron]}], [expr {$y / [$block getDbUnitsPerMicron]}])"
 }
 
 # Flops of a clock net, by the reset net that most of them share

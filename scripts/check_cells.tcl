@@ -223,10 +223,10 @@ judge utilization_chip_core [format %.1f%% $chip_util] <=[format %.1f%% $chip_ut
 set um2 [expr {double($dbu) * $dbu}]
 set port_um2 [expr {double($port_dbu) * $port_dbu}]
 set areas [list \
-  [format "partition: %.0f um2 of cells and %.0f um2 of SRAM over a core of %.0f um2" \
-    [expr {[dict get $port cells_area] / $port_um2}] [expr {[dict get $port srams_area] / $port_um2}] [expr {[rect_area $port_core] / $port_um2}]] \
-  [format "chip: %.0f um2 of top cells, %.0f um2 of SRAM and %.0f um2 of partitions over an L-shaped core of %.0f um2 (%.0f um2 less the kept corner of %.0f um2)" \
-    [expr {[dict get $chip cells_area] / $um2}] [expr {[dict get $chip srams_area] / $um2}] [expr {$partition_area / $um2}] \
+  [format "partition: %.0f um2 of cells, %.0f um2 of spares and %.0f um2 of SRAM over a core of %.0f um2" \
+    [expr {[dict get $port cells_area] / $port_um2}] [expr {[dict get $port spares_area] / $port_um2}] [expr {[dict get $port srams_area] / $port_um2}] [expr {[rect_area $port_core] / $port_um2}]] \
+  [format "chip: %.0f um2 of top cells, %.0f um2 of top spares, %.0f um2 of SRAM and %.0f um2 of partitions over an L-shaped core of %.0f um2 (%.0f um2 less the kept corner of %.0f um2)" \
+    [expr {[dict get $chip cells_area] / $um2}] [expr {[dict get $chip spares_area] / $um2}] [expr {[dict get $chip srams_area] / $um2}] [expr {$partition_area / $um2}] \
     [expr {$l_core / $um2}] [expr {[rect_area $core] / $um2}] [expr {$corner_area / $um2}]]]
 puts [join $areas \n]
 

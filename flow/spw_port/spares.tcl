@@ -5,7 +5,6 @@ source $::env(PROJECT_ROOT)/flow/spares.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
-set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Gate groups
 # Five groups over the rows, three in the south half and two in the north
@@ -134,7 +133,7 @@ foreach port {clk_core clk_link clk_cfg rx_clk} {
       error "spares: no flop on $port with [$reset_net getName] to stand beside"
     }
     set candidates [lsearch -all -inline -not -exact $candidates $neighbour]
-    set flop [spares::flop spare_flop$flop_count $neighbour [[$block findBTerm $port] getNet] $scan_enable]
+    set flop [spares::flop spare_flop$flop_count $neighbour [[$block findBTerm $port] getNet]]
     incr flop_count
 
     # Splice into the chain

@@ -5,7 +5,6 @@ source $::env(PROJECT_ROOT)/flow/spares.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 
 proc placed_cell_near {x y} {
   set best "NULL"
@@ -132,7 +131,7 @@ foreach {clock site} $flop_sites {
   }
   set neighbour [spares::nearest $candidates $x $y]
   lappend taken $neighbour
-  set flop [spares::flop spare_flop$flop_count $neighbour [dict get $root_nets $clock] $scan_enable]
+  set flop [spares::flop spare_flop$flop_count $neighbour [dict get $root_nets $clock]]
   incr flop_count
   puts [format "spares: %s on %s beside %s, reset tie by %s" [$flop getName] $clock [$neighbour getName] [$reset_net getName]]
 }
@@ -142,66 +141,6 @@ foreach {clock site} $flop_sites {
 # read logic, so that a metal-only revision moves that input over a few
 # microns. The pairs are fixed on legal sites, since detailed placement
 # otherwise parted them by 10 to 25 um.
-proc fixed_boxes {row} {
-  set box [$row getBBox]
-  set boxes {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
-      continue
-    }
-    set other [$inst getBBox]
-    if {[$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-      lappend boxes [list [$other xMin] [$other xMax]]
-    }
-  }
-  foreach blockage [[ord::get_db_block] getBlockages] {
-    set other [$blockage getBBox]
-    if {![$blockage isSoft] && [$other yMin] < [$box yMax] && [$other yMax] > [$box yMin]} {
-      lappend boxes [list [$other xMin] [$other xMax]]
-    }
-  }
-  return $boxes
-}
-
-proc pair_site {x y width} {
-  set best "NULL"
-  foreach row [[ord::get_db_block] getRows] {
-    set box [$row getBBox]
-    if {$x < [$box xMin] || $x + $width > [$box xMax]} {
-      continue
-    }
-    set distance [expr {abs([$box yMin] - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $row
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
-    error "spares: no row for a revision pair at ($x, $y)"
-  }
-  set box [$best getBBox]
-  set site [[$best getSite] getWidth]
-  set boxes [fixed_boxes $best]
-  set start [expr {[$box xMin] + ($x - [$box xMin]) / $site * $site}]
-  for {set step 0} {$step < 400} {incr step} {
-    set left [expr {$start + ($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
-    if {$left < [$box xMin] || $left + $width > [$box xMax]} {
-      continue
-    }
-    set free 1
-    foreach taken $boxes {
-      if {$left < [lindex $taken 1] && $left + $width > [lindex $taken 0]} {
-        set free 0
-        break
-      }
-    }
-    if {$free} {
-      return [list $left [$box yMin] [$best getOrient]]
-    }
-  }
-  error "spares: no free sites for a revision pair near ($x, $y)"
-}
-
 for {set bit 0} {$bit < 8} {incr bit} {
   set pair {}
   set load "NULL"
@@ -226,7 +165,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
   }
   lassign [$load getLocation] x y
   set width [expr {[[[lindex $pair 0] getMaster] getWidth] + [[[lindex $pair 1] getMaster] getWidth]}]
-  lassign [pair_site $x $y $width] x y orient
+  lassign [spares::free_site $x $y $width] x y orient
   foreach inst $pair {
     $inst setOrient $orient
     $inst setLocation $x $y
