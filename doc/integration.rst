@@ -295,7 +295,9 @@ tree so that the tree balances them. They are not ``dont_touch``, because the
 tree builder stops on such a flop (ODB-0370). Each has ``D`` tied low and
 ``RESET_B`` tied high by a ``sg13g2_tiehi`` that stands beside a functional
 flop on the domain's reset net, and each lies on a scan chain between two
-flops of its own clock tree, so a flop put to use stays in its chain.
+flops of its own clock tree, so a flop put to use stays in its chain. The
+spare flops lengthen the partition's chain to 2,714 stages, chains 2 to 5 to
+2,715 and chains 0 and 1 to 1,441 each, and no lockup latch is added.
 
 .. list-table::
    :header-rows: 1
@@ -416,9 +418,10 @@ The spares by the register file and the RMAP target are sized from a trial
 synthesis of the planned change, CONTROL[3] (table write protection, refusing
 writes and read-modify-writes to the routing-table region with status 10)
 and ID 0x52545202. The changed RTL was synthesized with the flow's own Yosys
-step. It gave one flop more (2,878), while the other cells moved by a few
-hundred either way as ABC mapped the whole top afresh, so the patch itself was
-synthesized on its own from the signals it taps, mapped onto the spare kinds.
+step. It gave one flop more (2,878 against 2,877), but 202 cells fewer
+(15,351 against 15,553), because ABC maps the whole top afresh. The patch itself
+was therefore synthesized on its own from the signals that it taps, mapped onto
+the spare kinds.
 
 .. list-table::
    :header-rows: 1
