@@ -435,7 +435,7 @@ dict for {region region_box} $regions {
 # Spare cells
 # Near the register file and the RMAP target the spares must cover the
 # planned CONTROL[3] change, whose trial synthesis is given in the
-# integration notes (Spare cells), with a third to spare of every kind.
+# integration notes (Spare cells and revision), with a third to spare of every kind.
 proc pass {text} {
   puts "ok: $text"
 }

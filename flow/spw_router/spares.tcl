@@ -25,7 +25,7 @@ proc placed_cell_near {x y} {
 
 # Gate groups
 # The register file and the RMAP target get most of them, sized in the
-# integration notes (Spare cells) from a trial synthesis of the planned
+# integration notes (Spare cells and revision) from a trial synthesis of the planned
 # CONTROL[3] change. The rest stand in the packet memory's rows and in the
 # switch.
 set radius [expr {60 * $dbu}]
