@@ -434,8 +434,8 @@ dict for {region region_box} $regions {
 
 # Spare cells
 # Near the register file and the RMAP target the spares must cover the
-# planned CONTROL[3] change, whose trial synthesis is given in the
-# integration notes (Spare cells and revision), with a third to spare of every kind.
+# planned CONTROL[3] change with a third to spare of every kind. Its trial
+# synthesis is given in the integration notes (Spare cells and revision).
 proc pass {text} {
   puts "ok: $text"
 }

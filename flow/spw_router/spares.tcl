@@ -24,10 +24,10 @@ proc placed_cell_near {x y} {
 }
 
 # Gate groups
-# The register file and the RMAP target get most of them, sized in the
-# integration notes (Spare cells and revision) from a trial synthesis of the planned
-# CONTROL[3] change. The rest stand in the packet memory's rows and in the
-# switch.
+# The register file and the RMAP target get most of them, sized from a trial
+# synthesis of the planned CONTROL[3] change as the integration notes give it
+# (Spare cells and revision). The rest stand in the packet memory's rows and
+# in the switch.
 set radius [expr {60 * $dbu}]
 set sites {}
 lappend sites {*}[spares::ring [spares::centre u_cfg_regs.*] $radius 2]
