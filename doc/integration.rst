@@ -287,7 +287,7 @@ that a change is likely to touch, and every spare instance is named
 ``spare_*``. ``scripts/check_cells.tcl`` counts them apart from the functional
 cells, which alone are held to the planned size.
 
-A group holds fifteen gates and a diode, kept ``dont_touch`` so that no repair
+A group holds fourteen gates and a diode, kept ``dont_touch`` so that no repair
 removes or resizes them. Their inputs are tied low, one ``sg13g2_tielo`` for
 every eight inputs, and their outputs are open. The spare flops are
 ``sg13g2_sdfrbpq_1`` on the root net of their clock, placed before the clock
@@ -356,7 +356,7 @@ spare flops lengthen the partition's chain to 2,714 stages, chains 2 to 5 to
      - 14
    * - All spare instances
      -
-     - 119 (1.0% of 11,627 cells)
+     - 119 (1.0% of 11,621 cells)
      - 211 (1.2% of 18,233 cells)
 
 In the partition three groups stand a quarter of the way up the core, at a
