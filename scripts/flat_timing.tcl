@@ -112,9 +112,38 @@ lassign [level_files spw_port PORT] port_netlist port_spef
 lassign [level_files spw_router CHIP] chip_netlist chip_spef
 set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/spw_router_$mode.sdc"}]
 
+# Standard cells
+# The layout flow and sign-off both read the flow platform's copy of the
+# standard-cell Liberty, kit revision 0.1.3. The kit's own libs.ref holds
+# 0.1.4, whose pin capacitance ranges and a few retimed cells read the top
+# path into u_rmap_port0.cmd_char[8] 0.164 ns worse at slow. Flat timing
+# must model the cells that the chip was built and signed off with, so it
+# reads the platform's copy and stops on a view of any other revision.
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
+set platform_view $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$stdcell_view.lib
+set stdcell_library [expr {[info exists ::env(FLAT_STDCELL_LIB)] ? $::env(FLAT_STDCELL_LIB) : $platform_view}]
+proc liberty_revision {file} {
+  if {![file readable $file]} {
+    return ""
+  }
+  set channel [open $file]
+  set head [read $channel 4000]
+  close $channel
+  if {![regexp {revision\s*:\s*"\$Revision:\s*([^ $]+)} $head -> revision]} {
+    return "none"
+  }
+  return $revision
+}
+set flow_revision [liberty_revision $platform_view]
+set read_revision [liberty_revision $stdcell_library]
+puts "NOTE standard cells $stdcell_library, revision $read_revision (flow platform: $flow_revision)"
+if {$flow_revision eq "" || $read_revision ne $flow_revision} {
+  problem "standard-cell view $stdcell_library is revision '$read_revision', the flow platform's is '$flow_revision'"
+}
+
 set views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set libraries [list \
-  $views/sg13g2_stdcell/lib/sg13g2_stdcell_$stdcell_view.lib \
+  $stdcell_library \
   $views/sg13g2_io/lib/sg13g2_io_$io_view.lib]
 foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   lappend libraries $views/sg13g2_sram/lib/${sram}_$sram_view.lib
