@@ -255,7 +255,22 @@ foreach port {1 2 3 4} {
 }
 puts "post_cts: $lead_cells delay cells ahead of the receive-clock muxes"
 
+# Hold between clk_core and the divided clocks
+# With both corners in this session, clk_link and clk_cfg take the slow
+# corner's latency up to their dividers at the fast corner too, so their
+# crossings with clk_core read short of hold there that are met. In release
+# 1.4 the path from u_rmap_port0.cmd_wr_ptr[2] to cmd_char[8] read -0.57 ns
+# at fast here (clk_cfg at 3.48 ns against 2.47 ns in a session of the fast
+# corner alone) and got two delay cells, 1.42 ns at slow, which left its
+# setup +0.065 ns at sign-off. Those crossings are left out of this repair,
+# and the ECO repairs any that miss in its sessions of one corner.
+set core_clock [get_clocks clk_core]
+set divided_clocks [get_clocks {clk_link clk_cfg}]
+set_false_path -hold -from $core_clock -to $divided_clocks
+set_false_path -hold -from $divided_clocks -to $core_clock
 repair_timing_helper
+unset_path_exceptions -hold -from $core_clock -to $divided_clocks
+unset_path_exceptions -hold -from $divided_clocks -to $core_clock
 detailed_placement
 check_placement -verbose
 check_clock_fanout 8
