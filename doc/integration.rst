@@ -664,6 +664,116 @@ without load or arcs. The SDC views are copies of the constraint files
 described under Modes and constraints, so those that source
 ``/opt/signoff/sdc.tcl`` read only where the sign-off is installed.
 
+Flat timing against sign-off
+----------------------------
+
+``scripts/flat_timing.sh`` and the chip's sign-off time the same layout and
+the same extraction, so on a path that lies wholly in the top they should
+agree. In release 1.4 they did not: the path from
+``u_rmap_port0.cmd_wr_ptr[2]`` (``clk_core``) to ``cmd_char[8]``
+(``clk_cfg``) read -0.099 ns of setup at slow flat and +0.065 ns in sign-off.
+We compared the two reports element by element. Clock source latency (0 in
+both), CRPR (0.134 ns against 0.145 ns), derates (5% early and late on cells
+and nets in both, from the same SDC), the parasitics (sign-off's own
+extraction in both) and ``set_load`` were the same. The partition views do
+not enter this path. Reading the partitions as netlists or as Liberty views,
+and reading the SPEF again after the SDC as sign-off does, changed its slack
+by less than 1 ps.
+
+The one difference is the standard-cell Liberty. Sign-off and the layout
+flow read the flow platform's copy of the kit's views, revision 0.1.3, and
+flat timing read the kit's ``libs.ref``, revision 0.1.4. The newer views give
+most input pins a capacitance range where the older ones give one value, so
+the late paths see more load and the early ones less, and 11 cells
+(``a21oi_1``, ``o21ai_1``, ``dfrbpq_1``, ``sdfrbp_1`` and others) have new
+delay tables. On the path above this moved every element a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path at slow
+     - Sign-off (ns)
+     - Flat, release 1.4 (ns)
+     - Difference (ns)
+   * - launch clock at ``cmd_wr_ptr[2]/CLK``
+     - 27.154
+     - 27.188
+     - +0.034
+   * - data path
+     - 5.778
+     - 5.873
+     - +0.095
+   * - capture clock at ``cmd_char[8]/CLK``
+     - 34.165
+     - 34.120
+     - -0.045
+   * - CRPR less setup time
+     - -0.266
+     - -0.256
+     - +0.010
+   * - slack
+     - +0.065
+     - -0.099
+     - -0.164
+
+The flat model was the wrong one, because it timed cells other than those
+the chip was built and signed off with. It now reads the platform's Liberty
+and stops with an error when the standard-cell view it is given has another
+revision (seen to fail with the kit's 0.1.4 view). Read so, the path gives
++0.065 ns flat as well. Whether 0.1.4 is the better characterisation is a
+question for the sign-off's platform, not for this check.
+
+The table below compares, for each mode and corner, the worst 300 top-only
+setup and the worst 300 top-only hold paths of sign-off with the same
+start and end points timed flat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, 0.1.4 less sign-off: worst (ns), paths over 20 ps
+     - Hold, 0.1.4 less sign-off: worst (ns), paths over 20 ps
+     - Setup and hold, 0.1.3 less sign-off: largest (ns)
+   * - func
+     - slow
+     - -0.274, 300 of 300
+     - -0.075, 228 of 300
+     - 0.006
+   * - func
+     - typical
+     - -0.190, 300 of 300
+     - -0.056, 127 of 300
+     - 0.000
+   * - func
+     - fast
+     - -0.138, 300 of 300
+     - -0.047, 83 of 300
+     - 0.002
+   * - shift
+     - slow
+     - -0.343, 300 of 300
+     - -0.081, 228 of 300
+     - 0.001
+   * - shift
+     - typical
+     - -0.254, 300 of 300
+     - -0.060, 126 of 300
+     - 0.000
+   * - shift
+     - fast
+     - -0.216, 300 of 300
+     - -0.054, 84 of 300
+     - 0.000
+
+Every difference of more than 20 ps on these paths came from the library
+revision and went the same way, flat being worse. Setup lost 0.07 to
+0.34 ns, more at slow and more in shift, whose paths run through more
+cells, and hold 0.02 to 0.08 ns. With the platform's views no path differed
+by more than 6 ps, so the partitions' netlists against their views, the
+second reading of the SPEF and the SDC copies add nothing on a top path.
+The figures were made on the layout and extraction of release 1.4.
+
 Open items
 ----------
 
