@@ -34,11 +34,12 @@ foreach database [list $port_database $chip_database] {
 }
 
 # Planned cell counts
-# A plan file, named by CELLS_PLAN, holds lines of a name and a count:
-# cells_chip and tolerance_pct, and optionally cells_partition and cells_top.
-# Without it the chip's figure comes from CELLS_TARGET and
-# CELLS_TOLERANCE_PCT.
-set plan [dict create cells_chip [setting CELLS_TARGET 79000] tolerance_pct [setting CELLS_TOLERANCE_PCT 5]]
+# The figures are the design plan's (Planned size), which replaced the
+# specification's estimate of about 79,000 once gating removed the store's
+# hold muxes. A plan file, named by CELLS_PLAN, can replace any of them with
+# lines of a name and a count.
+set estimate 79000
+set plan [dict create cells_chip 64500 cells_partition 11600 cells_top 18100 tolerance_pct 5]
 set plan_file [setting CELLS_PLAN ""]
 if {$plan_file ne ""} {
   if {![file readable $plan_file]} {
@@ -171,6 +172,8 @@ proc judge_count {item value target} {
 }
 puts "chip cells = [dict get $chip cells] + $partitions x [dict get $port cells] = $chip_cells"
 puts "chip spares = [dict get $chip spares] + $partitions x [dict get $port spares] = $chip_spares, apart from the cells"
+set shortfall [format "chip cells %d against the specification's estimate of %d: %.1f%% short" $chip_cells $estimate [expr {100.0 * ($estimate - $chip_cells) / $estimate}]]
+puts $shortfall
 judge partitions $partitions ==4 [expr {$partitions == 4}]
 judge_count cells_chip $chip_cells [dict get $plan cells_chip]
 foreach {item level} {cells_partition port cells_top chip} {
@@ -235,11 +238,12 @@ file mkdir $out_dir
 set summary [open $out_dir/summary.txt w]
 puts $summary "partition $port_database"
 puts $summary "chip $chip_database"
-puts $summary "plan [expr {$plan_file eq "" ? "from CELLS_TARGET" : $plan_file}]: [join [lmap {name value} $plan {string cat $name " " $value}] {, }]"
+puts $summary "plan [expr {$plan_file eq "" ? "of the design plan" : $plan_file}]: [join [lmap {name value} $plan {string cat $name " " $value}] {, }]"
 puts $summary ""
 puts $summary [join $table \n]
 puts $summary ""
 puts $summary "chip cells = [dict get $chip cells] + $partitions x [dict get $port cells] = $chip_cells"
+puts $summary $shortfall
 puts $summary "chip spares = [dict get $chip spares] + $partitions x [dict get $port spares] = $chip_spares, apart from the cells"
 puts $summary [join $areas \n]
 puts $summary ""
