@@ -52,7 +52,7 @@ Fix
 Trials
 ------
 
-Both ran in ``/var/cache/pomeroy-rtr/h4/main/build``, from a copy of release
+Both ran in a trial build folder, started from a copy of release
 1.4's build, the partition to its views and the chip to GDS. The sign-off
 slack, power and parasitics runs went to ``build/trial/signoff/LEVEL``, and
 ``scripts/flat_timing.sh`` to ``build/trial/flat_CORNER``, with the sign-off

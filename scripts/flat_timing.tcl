@@ -446,6 +446,7 @@ proc hierarchy {name} {
 }
 
 set worst [dict create]
+set reserve_worst [dict create]
 set pairs [dict create]
 set crossing [dict create]
 set domain_registers [dict create]
@@ -467,6 +468,18 @@ foreach delay {max min} {
     set key [list $check $capture $end_pin]
     if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
       dict set worst $key $slack
+    }
+
+    # Hold reserve for a metal-only change, at fast (design plan, Hold
+    # reserve for a metal-only change). A path between flops of one clock
+    # inside one partition is exempt, since a change of the top moves both
+    # ends with the pin. Only each endpoint's worst path is seen, so an
+    # endpoint whose worst path is exempt is not judged here.
+    if {$check eq "hold" && $corner eq "fast"} {
+      set inside [expr {$launch eq $capture && [hierarchy $start_pin] eq [hierarchy $end_pin] && [hierarchy $end_pin] ne "top"}]
+      if {!$inside && (![dict exists $reserve_worst $capture] || $slack < [lindex [dict get $reserve_worst $capture] 0])} {
+        dict set reserve_worst $capture [list $slack "$start_pin -> $end_pin"]
+      }
     }
 
     set pair [list $check $launch $capture]
@@ -523,6 +536,18 @@ foreach group [lsort -index 1 $groups] {
   set tns [expr {[dict exists $totals "$group tns"] ? [dict get $totals "$group tns"] : 0.0}]
   figure ${check}_wns/$capture $wns 0.0 [expr {$wns >= 0}]
   figure ${check}_tns/$capture $tns 0.0 [expr {$tns >= 0}]
+}
+
+set hold_reserve 0.03
+if {$corner eq "fast" && ![dict size $reserve_worst]} {
+  problem "no hold path outside the partitions' own clocks for the reserve"
+}
+dict for {capture entry} $reserve_worst {
+  lassign $entry slack path
+  figure hold_reserve/$capture $slack $hold_reserve [expr {$slack >= $hold_reserve}]
+  if {$slack < $hold_reserve} {
+    puts "  $path"
+  }
 }
 
 # Clock gates
