@@ -413,5 +413,11 @@ finding below has its run.
        rose by 0.31 ns, since the partition's ``clk_link`` pin now has the
        longest insertion.
      - medium
-     - None yet.
-     - ``scripts/flat_timing.sh``, release 1.4 (open)
+     - After the tree's timing repair, a single-strength cell with over
+       0.75 ns of estimated slew at slow on a path with under 1.5 ns of setup
+       slack goes up one size, unless it has under 0.45 ns of hold. On the
+       tree database of release 1.4 that sized 28 cells, the two above among
+       them, and the path gained 0.81 ns at slow. The kit has no larger
+       ``o21ai``, ``nand4``, ``a221oi`` or ``nand3``, and 24 such cells stay.
+     - ``flow/spw_router/post_cts.tcl`` tried alone on release 1.4's
+       ``4_cts.odb``; no full build yet (open)

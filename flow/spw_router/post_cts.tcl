@@ -269,6 +269,96 @@ set divided_clocks [get_clocks {clk_link clk_cfg}]
 set_false_path -hold -from $core_clock -to $divided_clocks
 set_false_path -hold -from $divided_clocks -to $core_clock
 repair_timing_helper
+
+# Weak drivers
+# The resizer keeps a single-strength cell while it stays inside Liberty's
+# limits (2.5 ns and 0.3 pF at slow, less our margins). In release 1.4 a
+# buf_1 and a nand2_1 on the top path into u_rmap_port0.cmd_char[8] drove
+# 236 and 160 fF once routed, with 1.49 and 1.48 ns of slew at slow, and
+# the path met setup by only 0.065 ns. The estimates here run short of the
+# routed figures. On that build a single-strength cell's routed slew was
+# 1.1 times this estimate at the median and 1.5 times at the 90th
+# percentile, and setup slack lost 0.31 ns at the median and 1.33 ns at the
+# 99th percentile by the routed database. A cell with over 0.75 ns of slew
+# here on a path with under 1.5 ns of setup slack therefore goes up one
+# size. On release 1.4's tree database that chose 58 cells, and the 28 it
+# sized include all seven sizable cells that ended with over 1 ns of slew
+# and under 0.5 ns of setup. The kit has no larger o21ai, nand3, nand4,
+# a221oi, a22oi, xor2 or xnor2, so those are counted and left to the ECO.
+# The crossings' hold exceptions are still set here, so the hold guard does
+# not read the false shorts of this session. A size-up took up to 0.41 ns
+# of hold at fast through its cell in that trial, so a cell with less than
+# 0.45 ns of hold keeps its size.
+set weak_slew 0.75
+set weak_setup 1.5
+set weak_hold 0.45
+set chosen {}
+set no_larger {}
+set left 0
+set kept_for_hold 0
+set examined 0
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {![regexp {^(sg13g2_\w+)_1$} $master -> family] || [string match sg13g2_dlygate* $master]} {
+    continue
+  }
+  set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
+  if {![llength $outputs]} {
+    continue
+  }
+  incr examined
+  set slew 0.0
+  set setup 1e30
+  set hold 1e30
+  foreach pin $outputs {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+    set setup [expr {min($setup, [get_property $pin slack_max])}]
+    set hold [expr {min($hold, [get_property $pin slack_min])}]
+  }
+  if {$slew <= $weak_slew || $setup >= $weak_setup} {
+    continue
+  }
+  set larger ${family}_2
+  set usable [expr {[[ord::get_db] findMaster $larger] ne "NULL"}]
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $larger]} {
+      set usable 0
+    }
+  }
+  if {!$usable} {
+    dict incr no_larger $master
+    incr left
+    continue
+  }
+  if {![llength [get_lib_cells -quiet */$larger]]} {
+    error "post_cts: $larger has a layout but no Liberty cell, so [get_full_name $inst] cannot be sized"
+  }
+  set line [format "%s %s, slew %.2f ns, setup %.3f ns, hold %.3f ns" [get_full_name $inst] $master $slew $setup $hold]
+  if {$hold < $weak_hold} {
+    incr kept_for_hold
+    puts "post_cts: kept $line"
+    continue
+  }
+  lappend chosen $inst $larger $line
+}
+if {!$examined} {
+  error "post_cts: no single-strength cell found to judge"
+}
+
+# Resizing drops the estimated wires of the nets it touches until they are
+# estimated again, so every cell is chosen before any is resized.
+set counts {}
+foreach {inst larger line} $chosen {
+  replace_cell $inst [lindex [get_lib_cells */$larger] 0]
+  if {[[[sta::sta_to_db_inst $inst] getMaster] getName] ne $larger} {
+    error "post_cts: [get_full_name $inst] did not become $larger"
+  }
+  dict incr counts [get_property $inst ref_name]
+  puts "post_cts: sized up $line"
+}
+estimate_parasitics -placement
+puts "post_cts: [expr {[llength $chosen] / 3}] weak drivers sized up to $counts, $kept_for_hold kept for hold, $left with no larger size ($no_larger)"
+
 unset_path_exceptions -hold -from $core_clock -to $divided_clocks
 unset_path_exceptions -hold -from $divided_clocks -to $core_clock
 detailed_placement
