@@ -484,13 +484,27 @@ for {set round 1} {1} {incr round} {
     if {[llength $loads] == [llength $names] && [get_pins -quiet $driver/A] ne ""} {
       set input [get_pins $driver/A]
     } else {
+      # The split buffer and its delay cells stand at its loads' centre, so
+      # the tree's own driver takes the long wire. At the driver they left
+      # a buf_8 at one end of 600 um of wire to three packet-memory flops,
+      # 271 ps of clock slew at typical against 150 ps (run
+      # release-1.5-candidate).
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach name $names {
+        set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      }
+      set centre [list [expr {$sum_x / [llength $names] / $dbu}] [expr {$sum_y / [llength $names] / $dbu}]]
       incr split_groups
-      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $location \
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] -location $centre \
         -buffer_name clock_split_$split_groups -net_name clock_split_net_$split_groups
       set split [cell_driving [get_pins [lindex $names 0]]]
       lappend new_cells $split
       set input [get_pins $split/A]
       set gap [expr {$gap - ([get_property [get_pins $split/X] arrival_max_rise] - [get_property $input arrival_max_rise])}]
+      set location $centre
     }
     set chain [delay_chain $input $gap $location clock_pad $threshold]
     incr padding_cells [llength $chain]

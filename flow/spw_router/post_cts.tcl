@@ -264,10 +264,14 @@ puts "post_cts: $lead_cells delay cells ahead of the receive-clock muxes"
 # corner alone) and got two delay cells, 1.42 ns at slow, which left its
 # setup +0.065 ns at sign-off. Those crossings are left out of this repair,
 # and the ECO repairs any that miss in its sessions of one corner.
-set core_clock [get_clocks clk_core]
-set divided_clocks [get_clocks {clk_link clk_cfg}]
-set_false_path -hold -from $core_clock -to $divided_clocks
-set_false_path -hold -from $divided_clocks -to $core_clock
+# Only the top's registers are left out. The ports' input delays are
+# referenced to clk_core, and when they were cut too the chains' first scan
+# flops on the divided clocks got no delay cells here and missed hold by
+# 3.3 ns in func, which the ECO could not mend (run release-1.5-candidate).
+set core_registers [all_registers -clock [get_clocks clk_core]]
+set divided_registers [all_registers -clock [get_clocks {clk_link clk_cfg}]]
+set_false_path -hold -from $core_registers -to $divided_registers
+set_false_path -hold -from $divided_registers -to $core_registers
 repair_timing_helper
 
 # Weak drivers
@@ -359,8 +363,8 @@ foreach {inst larger line} $chosen {
 estimate_parasitics -placement
 puts "post_cts: [expr {[llength $chosen] / 3}] weak drivers sized up to $counts, $kept_for_hold kept for hold, $left with no larger size ($no_larger)"
 
-unset_path_exceptions -hold -from $core_clock -to $divided_clocks
-unset_path_exceptions -hold -from $divided_clocks -to $core_clock
+unset_path_exceptions -hold -from $core_registers -to $divided_registers
+unset_path_exceptions -hold -from $divided_registers -to $core_registers
 detailed_placement
 check_placement -verbose
 check_clock_fanout 8
