@@ -339,3 +339,12 @@ Records:
 * ``mutants.rst``: surviving mutants named by their fault, the tests that
   catch them, the eight proved equivalent, and the one that only the unit
   bench of ``rmap_port0`` catches.
+* ``pins-level.rst``: the partition's three clock pins held level at the
+  chip, the trees built to the gated branch, and the fast pin check.
+* ``spares-trial.rst``: spare cells and revision pairs at both levels, built
+  to GDS from a copy of release 1.4's build.
+* ``flat-library.rst``: why flat timing and sign-off read a top path
+  0.164 ns apart, and where its two hold delay cells came from.
+* ``release-1.5-candidate.rst``: the first whole build from a clean clone
+  with spares and level pins; the chain inputs' hold and the split buffers'
+  clock slew that it found.
