@@ -291,6 +291,24 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS passes
      - same die; 1 h 59 min from an empty build; balancing 1,574 cells; power 103.12 mW (167.06)
+   * - release-1.5-candidate
+     - 86f0170 (clean clone)
+     - ``make views``, ``make signoff`` and ``make release`` from an empty build; partition SIGNOFF PASS; chip fails slack (chain inputs' hold), clocks (split-buffer slew), record and the top-layer row
+     - sign-off +0.239 (slow), +0.315 (fast); partition +0.473; flat met
+     - 0
+     - sign-off -3.273 func (slow) at two chain inputs; flat misses the same and skew clk_core 0.708, clk_scan 0.927
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; 1 h 56 min; balancing 789 cells; power 100.38 mW
+   * - release-1.5-trial
+     - 56c8385 (from the candidate's build, tree stage on)
+     - ``make views``, ``make signoff`` and ``make release``; partition SIGNOFF PASS; chip whole and release runs fail only on record and the top-layer row; own checks miss clk_scan skew
+     - sign-off +0.011 (slow), +0.315 (fast); flat clk_core +0.073, clk_cfg +0.449 (slow)
+     - 0
+     - sign-off +0.049 (fast) in both modes; flat +0.049 func, +0.019 shift (fast), reserve met
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; balancing 994 cells, target 4.101 ns; power 100.99 mW; flat clk_scan skew 0.837 (slow) missed
 
 Records:
 
@@ -348,3 +366,5 @@ Records:
 * ``release-1.5-candidate.rst``: the first whole build from a clean clone
   with spares and level pins; the chain inputs' hold and the split buffers'
   clock slew that it found.
+* ``release-1.5-trial.rst``: the candidate's two faults fixed and rebuilt
+  from the tree stage on, with flat timing met but for clk_scan skew.

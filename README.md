@@ -16,40 +16,46 @@ configuration clocks are divided from it by 2 and 4.
 
 ## Status
 
-Release 1.4 is commit db0d196, and it is not signed off. It puts each port's
-transmit-buffer store behind 432 clock gates, which takes the partition from
-28.89 to 12.59 mW and the chip from 167.06 to 103.12 mW on the workload.
-Rebuilt from a clean clone, both levels' sign-off runs failed only on their
-record figures, which the gates moved, on the chip's levels check, which
-follows the partition's verdict, and on the chip's top-layer row.
-With the figures renewed by `signoff run --record` on the same build, the
-partition ends in SIGNOFF PASS, the chip's whole run in SIGNOFF OPEN with
-only the top-layer row open (30 checks passed), and the chip's `--release`
-run fails on that row alone.
-The top-layer row is pending as a fault of the tool (`tool:`). `make signoff`
-also fails on three of the project's own flat figures and on the cell count.
-The record is `runs/release-1.4.rst`, and the change's trials are in
-`runs/port-gating.rst`.
+Release 1.4 (commit db0d196) is the latest release, and it is not signed
+off. Its record is `runs/release-1.4.rst`.
+
+Main now carries the work for release 1.5: spare cells and a
+metal-programmable revision at both levels (the ID still reads 0x52545201),
+a partition whose three clock pins the chip holds together, flat timing on
+the flow's own Liberty, no false hold cells at the tree stage, weak drivers
+sized up there, tests or proofs for every mutant that survived release 1.4,
+and a planned size corrected to the layout as built. Two whole builds from a
+clean clone tested it. The first (run release-1.5-candidate, commit 86f0170)
+missed hold at the chains' inputs and clock slew behind two split buffers.
+The second (run release-1.5-trial, commit 56c8385, the fixes on the first
+build from the tree stage on) ends with the partition at SIGNOFF PASS and
+the chip's whole and release runs failing only on its record figures,
+which are still release 1.4's, and on the top-layer row (`tool:`). Scan
+shift, the four-state reset check, IR and the cell count pass. Its flat timing passes
+every hold and setup figure in both modes at every corner, with the hold
+reserve for a metal-only change, and misses clk_scan skew at slow (0.837 ns).
+Release 1.5 itself is not yet made: its commit, with `runs/signoff.csv`
+renewed from a build of that commit, still has to be built from a clean
+clone (see Making a release).
 
 ## Targets and results
 
 The limits are the specification's. Flat figures are from
 `scripts/flat_timing.sh` over both levels, on the sign-off extraction. Runs
-are listed in `runs/index.rst`. Every figure is from run release-1.4 unless
-another run is named.
+are listed in `runs/index.rst`. Every figure is from the run named in its row.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| setup | 0 ns | sign-off +0.065 ns slow, +0.313 ns fast in func, +12.154 and +10.215 ns in shift; partition +0.469 ns. Flat at slow +0.034 (clk_core), +0.214 (clk_link, link outputs), -0.099 (clk_cfg, `u_rmap_port0.cmd_char[8]`, missed) | release-1.4 |
-| hold | 0 ns | sign-off +0.106 ns slow, +0.052 ns fast in both modes. Flat at fast -0.067 (clk_core, `u_port2` lockup latch to a gated flop, missed), +0.046 (clk_cfg), -0.017 ns in shift (missed) | release-1.4 |
+| setup | 0 ns | sign-off +0.011 ns slow (a reset recovery path into `u_pktmem.dout[28]`), +0.315 ns fast in func, +11.52 and +9.95 ns in shift; partition +0.473 ns. Flat at slow +0.073 (clk_core), +0.898 (clk_link), +0.449 (clk_cfg, -0.099 in release 1.4) | release-1.5-trial |
+| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.189 ns slow, +0.049 ns fast in func, +0.049 ns fast in shift. Flat at fast +0.049 (clk_core, reserve 0.03 met), +0.098 (clk_cfg), +0.019 ns in shift inside a partition, +0.049 ns outside | release-1.5-trial |
 | clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.6 ns at least, hold +0.254 ns at least (fast) | release-1.4 |
 | `Din` lead at the partition pins, flat | 1.0 ns | at least 2.75, 1.71 and 1.15 ns at slow, typical and fast | release-1.4 |
 | clock insertion from the pad, flat, slow | 6.0 ns | 4.45 (clk_core), 4.36 (clk_link), 4.44 (clk_cfg), 5.63 at most (rx_clk), 5.92 (clk_scan) ns | release-1.4 |
-| skew within a domain and at crossings, flat | 0.7 ns | slow 0.355 (clk_core), 0.140 (clk_link), 0.383 (clk_cfg), 0.409 at most (rx_clk), 0.512 (clk_scan), crossings 0.197 and 0.344. Typical 0.316, 0.067, 0.269, 0.401 (clk_scan). Fast 0.374, 0.067, 0.298, 0.425 (clk_scan) | release-1.4 |
+| skew within a domain and at crossings, flat | 0.7 ns | slow 0.569 (clk_core), 0.380 (clk_link), 0.269 (clk_cfg), crossings 0.239 and 0.180, clk_scan 0.837 (missed: the latest pin is `u_pktmem.dout[131]`, the earliest the routing table's SRAM). Typical 0.366 and clk_scan 0.519, fast 0.377 and clk_scan 0.504 | release-1.5-trial |
 | Dout-Sout skew at the pads, flat | 1.0 ns | 0.371 ns at most (rise against fall, typical) | release-1.4 |
 | static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.713% in sign-off, partition 0.098%. `check_ir.sh` 0.987% at the chip, 1.166% across the levels (VDD) | release-1.4 |
 | DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | release-1.4 |
-| cells as placed | about 79,000 | 64,546 (11,620 a partition, 18,066 top; `check_cells.tcl`), missed: the gates removed the store's hold muxes | release-1.4 |
+| cells as placed | about 79,000 (specification's estimate) | 64,738 functional cells (11,626 a partition, 18,234 top) and 687 spares apart, 18.1% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | release-1.5-trial |
 | SRAMs | 14 | 14 | release-1.0 |
 | die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | release-1.0 |
 | utilization | 54% partitions, 52% top regions | partition 57.9%. Chip placed: north band 62.2%, centre column 38.4%, channels 0.7% | release-1.0 |
@@ -57,15 +63,15 @@ another run is named.
 | credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | release-1.4 |
 | line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | release-1.4 |
 | coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.3% and 97.1% | release-1.4 |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 and 17, chip 30 and 16. Survivors listed below | release-1.4 |
-| power on the workload, typical | \- | 103.12 mW (167.06 in release-1.3): clock 25.09, pads 15.88, macros 51.75 mW; partition 12.59 mW (28.89), clock 8.22 mW (15.45) | release-1.4 |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | mutants |
+| power on the workload, typical | \- | 100.99 mW (103.12 in release-1.4): top clock 22.80 (25.09), pads 15.88, macros 51.91 mW; partition 12.63 mW (12.59) | release-1.5-trial |
 | scan shift, every chain | passes | passes, 2,866 bits in the partition's chain and 14,663 in the chip's six | release-1.4 |
 
 ## What is closed and what is open
 
-The RTL changed last at commit 8c4505d, which put the transmit-buffer store
-behind clock gates; the reason is in that commit's message and in
-`runs/port-gating.rst`. A later RTL change needs a reason (a report, a
+The RTL changed last at commit 4665ea4, which takes the ID's low byte from
+metal-programmable revision cells (reason in that commit's message and in
+`runs/spares-trial.rst`). A later RTL change needs a reason (a report, a
 review or a failing test), given in its commit message and in `runs/`.
 
 Closed:
@@ -92,36 +98,31 @@ Closed:
   sign-off, whose prover cannot model the design, still counts the proved
   ones: partition 27 of 30 and 18 of 20, chip 30 of 30 and 16 of 20
   (`make mutants` on commit 13bd87c, `runs/mutants.rst`)
+- spare cells and revision pairs at both levels, with their placement
+  checks (runs spares-trial, release-1.5-candidate)
+- flat timing on the flow's Liberty revision (run flat-library); flat setup
+  and hold met in both modes at every corner with the hold reserve
+  (release-1.5-trial)
+- the partition's clock pins held together at the chip, within 0.049 ns at
+  slow and 0.089 ns at fast; balancing target 4.101 ns with 994 cells
+  (release-1.5-trial)
 
 Open:
 
+- Release 1.5 is not yet made: its commit, with `runs/signoff.csv` renewed
+  from a clean build of that commit, still has to be built again from a
+  clean clone. Until then the chip's `record` check fails on release 1.4's
+  figures (cell area and power, the latter 2.1% lower).
 - The routing top-layer row stays `tool:`. The chip's 33 ports are seen on
   TopMetal2 at y = 98 um, the kit's bond-pad pins, and
   `scripts/check_top_layer.tcl` stands in (signoff 1.6d, tried again on
-  release-1.4).
-- Flat timing misses three figures (`signoff/pending`): setup at slow by
-  0.099 ns at `u_rmap_port0.cmd_char[8]`, a clk_core to clk_cfg path of the
-  top that sign-off meets by 0.065 ns; hold at fast by 0.067 ns from
-  `u_port2/scan_lockup_3` to the gated flop `u_port2/u_txbuf.store[29][1]`,
-  and by 0.017 ns in shift at `u_port2/sw_tx_free[1]`. The partition's own
-  sign-off meets both hold paths. Release 1.3 met the first two figures
-  (+0.162 and +0.010 ns) and missed the link outputs' setup and clk_cfg
-  hold, which release 1.4 meets. The routed balancing's target rose 0.31 ns
-  to 4.586 ns at slow, since the partition's clk_link pin now has the
-  longest insertion.
-- The chip has 64,546 cells as placed, outside 79,000 +/- 5%, since the
-  gates removed 3,888 hold-mux cells from each partition. No cell is added
-  to make up the count.
+  release-1.5-trial).
+- Flat clk_scan skew at slow, 0.837 ns against 0.7 (0.512 in release 1.4):
+  latest `u_pktmem.dout[131]`, earliest the routing table's SRAM clock.
+- Chip sign-off setup at slow is +0.011 ns, on the reset tree's recovery
+  path into `u_pktmem.dout[28]` (+0.065 ns on another path in release 1.4).
 - The top's registers are not gated: their six candidate groups would save
   at most 2.30 mW (the design plan, section Power).
-- The routed balancing adds 1,574 cells (1,239 in release-1.3), and the
-  chip's clock power rose from 23.83 to 25.09 mW. The tree stage's estimate
-  still misses the routed arrivals. On release-1.3's routed database the
-  placement estimate put most sinks 0.2 to 0.3 ns late, the partition pins
-  0.36 to 0.43 ns late and some packet-memory flops 0.3 ns early; a clock
-  wire RC of Metal3, Metal4 or Metal5 in place of the platform's did not
-  narrow that spread. That analysis is the third attempt; the flow is
-  unchanged.
 - The north band is placed at 62.2% against the 52% plan, since its nine
   SRAMs fill 50.2% of it. It stays.
 - At a link reset the partner drops Din and Sin together, so that change of
@@ -151,6 +152,19 @@ reset check, and both flows to placement with their floorplan checks and
 | `make own-checks` | placed cells, top metals, IR drop and flat timing |
 | `make signoff` | `make views`, flow checks, scan shift, reset check, both sign-offs and `make own-checks` |
 | `make release` | `signoff run --release` on both levels, under `build/release/` |
+
+## Making a release
+
+The sign-off's record check compares a run's main figures with
+`runs/signoff.csv`, so the release commit must hold the figures of its own
+build. The release's content is therefore built first, from a clean clone
+with an empty build (`make views`, then `make signoff`). `signoff run
+signoff/NAME.toml --record` on that build renews `runs/signoff.csv` for each
+level, and the renewed file goes into the release commit, which changes
+nothing that the flow reads. A clean clone of the release commit then runs
+`make signoff` and, beside it, `make release`, and its verdicts stand with no
+step between. The flow runs with pinned thread counts, so the second build
+repeats the first.
 
 ## Hand-off views
 
