@@ -426,6 +426,29 @@ for {set round 1} {1} {incr round} {
           set saved [expr {$saved + $saving}]
         }
       }
+      # A group still late by half the window may go early instead, as far
+      # as the early groups are left alone (a window ahead of the target),
+      # less a quarter window for the estimate. In run release-1.5-trial a
+      # split pair with u_pktmem.dout[131] and a spare flop stayed 0.29 ns
+      # late, since its one dlygate4sd3 saves 0.40 ns, and that pair set
+      # the flat clk_scan skew (0.837 ns against 0.7).
+      if {$excess - $saved >= $window / 2.0} {
+        set extra ""
+        foreach inst $chain {
+          set master [[$inst getMaster] getName]
+          if {![dict exists $::trim_saving $master] || [lsearch -exact $swaps $inst] >= 0} {
+            continue
+          }
+          set saving [dict get $::trim_saving $master]
+          if {$excess - $saved - $saving >= -0.75 * $window && ($extra eq "" || $saving < [lindex $extra 1])} {
+            set extra [list $inst $saving]
+          }
+        }
+        if {$extra ne ""} {
+          lappend swaps [lindex $extra 0]
+          set saved [expr {$saved + [lindex $extra 1]}]
+        }
+      }
       if {[llength $swaps]} {
         dict set trims $key [list $excess $saved $swaps]
       }
