@@ -1,30 +1,30 @@
 name,figure,value
 spw_port,bench_credit_loop_cycles,2
-spw_port,cell_area_um2,295078
+spw_port,cell_area_um2,297240
 spw_port,core_area_um2,644333
 spw_port,die_area_um2,656102
 spw_port,excepted_endpoints,87
 spw_port,exceptions,11
-spw_port,hold_slack_ns,0.071728
+spw_port,hold_slack_ns,0.084128
 spw_port,max_delays_ns,7.518
 spw_port,period_ns,7.518
-spw_port,power_mw,12.5854
-spw_port,setup_slack_ns,0.468521
+spw_port,power_mw,12.625
+spw_port,setup_slack_ns,0.472986
 spw_port,synth_cells,8158
-spw_port,timed_endpoints,12617
-spw_port,wire_length_um,686083
+spw_port,timed_endpoints,12633
+spw_port,wire_length_um,688807
 spw_router,bench_link_cycles_per_char,10
-spw_router,cell_area_um2,406607
+spw_router,cell_area_um2,391916
 spw_router,core_area_um2,5.0856e+06
 spw_router,die_area_um2,8.88925e+06
 spw_router,excepted_endpoints,132
 spw_router,exceptions,19
-spw_router,hold_slack_ns,0.051722
+spw_router,hold_slack_ns,0.048749
 spw_router,max_delays_ns,7.518
 spw_router,multicycles,0
 spw_router,period_ns,7.518
-spw_router,power_mw,103.123
-spw_router,setup_slack_ns,0.065027
-spw_router,synth_cells,15332
-spw_router,timed_endpoints,15619
-spw_router,wire_length_um,1.74942e+06
+spw_router,power_mw,100.991
+spw_router,setup_slack_ns,0.022831
+spw_router,synth_cells,15586
+spw_router,timed_endpoints,15633
+spw_router,wire_length_um,1.72873e+06
