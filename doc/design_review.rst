@@ -463,8 +463,10 @@ finding below has its run.
        renewed from that build and committed in the release commit, and a
        clean clone of that commit then gives the verdicts with no step
        between.
-     - Not yet run: the release commit of 1.5 is still to be built twice
-       (open)
+     - Runs release-1.5-content (the content's build, whose figures the
+       release commit 489d145 holds) and release-1.5 (a clean clone of that
+       commit): ``record`` passes at both levels with no step between
+       (closed)
    * - R29
      - Flat timing and sign-off read the same top path 0.164 ns apart.
      - medium
@@ -517,3 +519,17 @@ finding below has its run.
      - ``scripts/flat_timing.sh`` at fast: run release-1.5-trial, the worst
        hold outside a partition's own clocks +0.049 ns in both modes at fast;
        misses on release 1.4's layout (-0.026 ns) (closed)
+   * - R35
+     - The routed balancing left one split pair, ``u_pktmem.dout[131]`` and
+       a spare flop, 0.29 ns over its target of 4.101 ns at slow, since the
+       only delay cell it could make faster saves 0.40 ns and no swap that
+       ended ahead of the target was allowed. That pair set the flat
+       clk_scan skew at slow, 0.837 ns against 0.7, in run
+       release-1.5-trial.
+     - medium
+     - A group still late by half the window may have one more delay cell
+       made faster, if it then lands no further than three quarters of the
+       window ahead of the target, where early groups are left alone.
+     - Runs release-1.5-content and release-1.5: the top's sinks at slow
+       span 3.952 to 4.158 ns (4.392 before), flat clk_scan skew 0.609 ns
+       at slow (closed)

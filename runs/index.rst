@@ -309,6 +309,24 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS passes
      - same die; balancing 994 cells, target 4.101 ns; power 100.99 mW; flat clk_scan skew 0.837 (slow) missed
+   * - release-1.5-content
+     - af66158 (a clean build of 34274a9, which repeated release-1.5-trial to the last digit, then the clock stage on)
+     - ``make views`` and ``make signoff``, then ``signoff run --record`` at both levels; partition SIGNOFF PASS; chip fails only on record and the top-layer row; every own check passes
+     - sign-off +0.023 (slow), +0.315 (fast); flat clk_core +0.072, clk_cfg +0.449 (slow)
+     - 0
+     - sign-off +0.049 func, +0.050 shift (fast); flat +0.050 func, +0.019 shift (fast), reserve met
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; balancing 995 cells, sinks 3.952 to 4.158 ns at slow; power 100.99 mW; flat clk_scan skew 0.609 (slow)
+   * - release-1.5
+     - 489d145 (clean clone, empty build)
+     - ``make signoff`` (exit 0) and ``make release``; partition SIGNOFF PASS whole and release; chip SIGNOFF OPEN on the top-layer row alone, release run fails on it; every own check passes; figures equal release-1.5-content's
+     - sign-off +0.023 (slow), +0.315 (fast); flat clk_core +0.072, clk_cfg +0.449 (slow)
+     - 0
+     - sign-off +0.049 func, +0.050 shift (fast); flat +0.050 func, +0.019 shift (fast), reserve met
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - same die; balancing 995 cells; power 100.99 mW; flat clk_scan skew 0.609 (slow); 64,738 cells and 687 spares
 
 Records:
 
@@ -368,3 +386,9 @@ Records:
   clock slew that it found.
 * ``release-1.5-trial.rst``: the candidate's two faults fixed and rebuilt
   from the tree stage on, with flat timing met but for clk_scan skew.
+* ``release-1.5-content.rst``: the build whose sign-off figures the release
+  commit holds, the repeat of release-1.5-trial from a clean clone, and the
+  late split pair that set the clk_scan skew.
+* ``release-1.5.rst``: release 1.5, ``make signoff`` and ``make release`` from a
+  clean clone of its commit, with spares, revision cells and every own
+  check passing.

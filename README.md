@@ -12,31 +12,31 @@ configuration clocks are divided from it by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-*The routed chip of run release-1.4, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
+*The routed chip of run release-1.5, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
 
 ## Status
 
-Release 1.4 (commit db0d196) is the latest release, and it is not signed
-off. Its record is `runs/release-1.4.rst`.
+Release 1.5 (commit 489d145) is the latest release. Its record is
+`runs/release-1.5.rst`, and the build that gave its sign-off figures is in
+`runs/release-1.5-content.rst`. A clean clone of the release commit, with
+an empty build, ran `make signoff` and, beside it, `make release`:
 
-Main now carries the work for release 1.5: spare cells and a
-metal-programmable revision at both levels (the ID still reads 0x52545201),
-a partition whose three clock pins the chip holds together, flat timing on
-the flow's own Liberty, no false hold cells at the tree stage, weak drivers
-sized up there, tests or proofs for every mutant that survived release 1.4,
-and a planned size corrected to the layout as built. Two whole builds from a
-clean clone tested it. The first (run release-1.5-candidate, commit 86f0170)
-missed hold at the chains' inputs and clock slew behind two split buffers.
-The second (run release-1.5-trial, commit 56c8385, the fixes on the first
-build from the tree stage on) ends with the partition at SIGNOFF PASS and
-the chip's whole and release runs failing only on its record figures,
-which are still release 1.4's, and on the top-layer row (`tool:`). Scan
-shift, the four-state reset check, IR and the cell count pass. Its flat timing passes
-every hold and setup figure in both modes at every corner, with the hold
-reserve for a metal-only change, and misses clk_scan skew at slow (0.837 ns).
-Release 1.5 itself is not yet made: its commit, with `runs/signoff.csv`
-renewed from a build of that commit, still has to be built from a clean
-clone (see Making a release).
+- `spw_port`: SIGNOFF PASS, in the whole run and with `--release`;
+- `spw_router`: SIGNOFF OPEN, with only the routing top-layer row open
+  (`tool:`), so the chip is not signed off;
+- every own check passes: flat timing in both modes at every corner with
+  the hold reserve for a metal-only change, skew and insertion, cells
+  against the corrected plan, IR, the top layer, scan shift at both levels
+  and the four-state reset check.
+
+Against release 1.4 (commit db0d196, still buildable from that commit),
+release 1.5 adds spare cells and a metal-programmable revision at both
+levels (the ID still reads 0x52545201), holds a partition's three clock
+pins together at the chip, reads flat timing on the flow's own Liberty,
+leaves no false hold cells at the tree stage, sizes up weak drivers there,
+tests or proves every mutant that survived release 1.4, corrects the
+planned size to the layout as built, and lets the routed balancing pull a
+late branch back (the flat clk_scan skew, 0.837 ns in run release-1.5-trial).
 
 ## Targets and results
 
@@ -46,26 +46,26 @@ are listed in `runs/index.rst`. Every figure is from the run named in its row.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| setup | 0 ns | sign-off +0.011 ns slow (a reset recovery path into `u_pktmem.dout[28]`), +0.315 ns fast in func, +11.52 and +9.95 ns in shift; partition +0.473 ns. Flat at slow +0.073 (clk_core), +0.898 (clk_link), +0.449 (clk_cfg, -0.099 in release 1.4) | release-1.5-trial |
-| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.189 ns slow, +0.049 ns fast in func, +0.049 ns fast in shift. Flat at fast +0.049 (clk_core, reserve 0.03 met), +0.098 (clk_cfg), +0.019 ns in shift inside a partition, +0.049 ns outside | release-1.5-trial |
-| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.6 ns at least, hold +0.254 ns at least (fast) | release-1.4 |
-| `Din` lead at the partition pins, flat | 1.0 ns | at least 2.75, 1.71 and 1.15 ns at slow, typical and fast | release-1.4 |
-| clock insertion from the pad, flat, slow | 6.0 ns | 4.45 (clk_core), 4.36 (clk_link), 4.44 (clk_cfg), 5.63 at most (rx_clk), 5.92 (clk_scan) ns | release-1.4 |
-| skew within a domain and at crossings, flat | 0.7 ns | slow 0.569 (clk_core), 0.380 (clk_link), 0.269 (clk_cfg), crossings 0.239 and 0.180, clk_scan 0.837 (missed: the latest pin is `u_pktmem.dout[131]`, the earliest the routing table's SRAM). Typical 0.366 and clk_scan 0.519, fast 0.377 and clk_scan 0.504 | release-1.5-trial |
-| Dout-Sout skew at the pads, flat | 1.0 ns | 0.371 ns at most (rise against fall, typical) | release-1.4 |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.713% in sign-off, partition 0.098%. `check_ir.sh` 0.987% at the chip, 1.166% across the levels (VDD) | release-1.4 |
-| DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | release-1.4 |
-| cells as placed | about 79,000 (specification's estimate) | 64,738 functional cells (11,626 a partition, 18,234 top) and 687 spares apart, 18.1% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | release-1.5-trial |
+| setup | 0 ns | sign-off +0.023 ns slow (a reset recovery path into `u_pktmem.dout[28]`; +0.072 ns on data paths), +0.315 ns fast in func, +11.52 and +9.95 ns in shift; partition +0.473 ns. Flat at slow +0.072 (clk_core), +0.898 (clk_link), +0.449 (clk_cfg, -0.099 in release 1.4) | release-1.5 |
+| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.189 ns slow, +0.049 ns fast in func, +0.050 ns fast in shift; partition +0.084 ns. Flat at fast +0.050 (clk_core, reserve 0.03 met), +0.098 (clk_cfg), +0.019 ns in shift inside a partition, +0.050 ns outside | release-1.5 |
+| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.52 ns at least, hold +0.300 ns at least (fast) | release-1.5 |
+| `Din` lead at the partition pins, flat | 1.0 ns | at least 2.76, 1.72 and 1.16 ns at slow, typical and fast | release-1.5 |
+| clock insertion from the pad, flat, slow | 6.0 ns | 3.85 (clk_core), 3.85 (clk_link), 3.81 (clk_cfg), 5.61 at most (rx_clk), 5.21 (clk_scan) ns | release-1.5 |
+| skew within a domain and at crossings, flat | 0.7 ns | slow 0.341 (clk_core), 0.381 (clk_link), 0.269 (clk_cfg), crossings 0.239 and 0.180, clk_scan 0.609 (0.837 in run release-1.5-trial). Typical 0.323 and clk_scan 0.477, fast 0.373 and clk_scan 0.499 | release-1.5 |
+| Dout-Sout skew at the pads, flat | 1.0 ns | 0.358 ns at most (rise against fall, typical) | release-1.5 |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.691% in sign-off, partition 0.080%. `check_ir.sh` 0.976% at the chip, 1.173% across the levels (VDD) | release-1.5 |
+| DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | release-1.5 |
+| cells as placed | about 79,000 (specification's estimate) | 64,738 functional cells (11,626 a partition, 18,234 top) and 687 spares apart, 18.1% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | release-1.5 |
 | SRAMs | 14 | 14 | release-1.0 |
 | die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | release-1.0 |
 | utilization | 54% partitions, 52% top regions | partition 57.9%. Chip placed: north band 62.2%, centre column 38.4%, channels 0.7% | release-1.0 |
 | transmit-buffer depth | 128 to 216 | 216 | port-place-216 |
-| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | release-1.4 |
-| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | release-1.4 |
-| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.3% and 97.1% | release-1.4 |
+| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | release-1.5 |
+| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | release-1.5 |
+| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.3% and 97.1% | release-1.5 |
 | mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | mutants |
-| power on the workload, typical | \- | 100.99 mW (103.12 in release-1.4): top clock 22.80 (25.09), pads 15.88, macros 51.91 mW; partition 12.63 mW (12.59) | release-1.5-trial |
-| scan shift, every chain | passes | passes, 2,866 bits in the partition's chain and 14,663 in the chip's six | release-1.4 |
+| power on the workload, typical | \- | 100.99 mW (103.12 in release 1.4, 2.1% less: the top clock draws 2.29 mW less with 579 fewer balancing cells): top clock 22.80 (25.09), pads 15.88, macros 51.91 mW; partition 12.63 mW (12.59) | release-1.5 |
+| scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,702 in the chip's six | release-1.5 |
 
 ## What is closed and what is open
 
@@ -79,11 +79,14 @@ Closed:
 - the specification (design plan, interface document) and the design review,
   with a test or run for every finding
 - the Murphi and Python models, the full RTL and both benches
-- the partition, SIGNOFF PASS once its record figures were renewed
-  (release-1.4)
-- the chip's sign-off but the top-layer row, IR drop
+- the partition, SIGNOFF PASS in the whole run and with `--release` from a
+  clean clone of the release commit (release-1.5)
+- the chip's sign-off but the top-layer row, IR drop (release-1.5)
+- one clean build: the release commit holds its own build's sign-off
+  figures, and a clean clone of it gives the verdicts with no step between
+  (release-1.5-content, release-1.5)
 - flat skew and insertion in every domain at slow, typical and fast, with
-  the gated store flops counted (release-1.4)
+  the gated store flops counted; clk_scan 0.609 ns at slow (release-1.5)
 - the clock gates: 432 a partition, 12.59 mW against 28.89 mW, every enable
   checked flat in both modes and at every corner, scan shift and the
   four-state reset check passing through them
@@ -102,25 +105,23 @@ Closed:
   checks (runs spares-trial, release-1.5-candidate)
 - flat timing on the flow's Liberty revision (run flat-library); flat setup
   and hold met in both modes at every corner with the hold reserve
-  (release-1.5-trial)
+  (release-1.5)
 - the partition's clock pins held together at the chip, within 0.049 ns at
-  slow and 0.089 ns at fast; balancing target 4.101 ns with 994 cells
-  (release-1.5-trial)
+  slow and 0.089 ns at fast; balancing target 4.101 ns with 995 cells
+  (release-1.5)
 
 Open:
 
-- Release 1.5 is not yet made: its commit, with `runs/signoff.csv` renewed
-  from a clean build of that commit, still has to be built again from a
-  clean clone. Until then the chip's `record` check fails on release 1.4's
-  figures (cell area and power, the latter 2.1% lower).
-- The routing top-layer row stays `tool:`. The chip's 33 ports are seen on
-  TopMetal2 at y = 98 um, the kit's bond-pad pins, and
-  `scripts/check_top_layer.tcl` stands in (signoff 1.6d, tried again on
-  release-1.5-trial).
-- Flat clk_scan skew at slow, 0.837 ns against 0.7 (0.512 in release 1.4):
-  latest `u_pktmem.dout[131]`, earliest the routing table's SRAM clock.
-- Chip sign-off setup at slow is +0.011 ns, on the reset tree's recovery
-  path into `u_pktmem.dout[28]` (+0.065 ns on another path in release 1.4).
+- The routing top-layer row stays `tool:`, so the chip is SIGNOFF OPEN and
+  not signed off. The chip's 33 ports are seen on TopMetal2 at y = 98 um,
+  the kit's bond-pad pins, and `scripts/check_top_layer.tcl` stands in
+  (signoff 1.6d, tried again on release-1.5).
+- Chip sign-off setup at slow is +0.023 ns, on the reset tree's recovery
+  path into `u_pktmem.dout[28]` (+0.065 ns on a data path in release 1.4);
+  the worst data path has +0.072 ns.
+- `scripts/check_chip_floorplan.tcl` judges the placed chip only: on a
+  routed database it stops at its wire-layer loop, which calls a method
+  that this OpenROAD's database wires lack.
 - The top's registers are not gated: their six candidate groups would save
   at most 2.30 mW (the design plan, section Power).
 - The north band is placed at 62.2% against the 52% plan, since its nine
