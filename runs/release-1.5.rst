@@ -5,8 +5,9 @@ Commit: 489d145. The build started empty: a clean clone of that commit, with
 an empty HOME and a minimal environment (PATH, FLOW_HOME, PDK_ROOT,
 PYTHON_EXE, LANG), eight threads a flow stage and six jobs a sign-off run.
 No locked copies stood beside the clone, so the sign-off's ``lock`` check
-was not applicable in these runs; the limits files in ``signoff/`` are the
-committed copies. ``make signoff`` ran from the empty folder (its first step is
+was not applicable in these runs. ``signoff lock``, run in the same clone
+after the build with the locked copies put beside it, passed (0 of 2 locked
+files missing or changed). ``make signoff`` ran from the empty folder (its first step is
 ``make views``), and ``make release`` started beside it as soon as the views
 were written, in the same clone.
 
