@@ -271,7 +271,9 @@ Code  Cause
 6     more data than the data length
 7     EEP in the command
 9     verified write longer than 1024 bytes
-10    address misaligned, outside the map, or crossing a region
+10    address misaligned, outside the map, or crossing a region; or
+      a write or read-modify-write into the routing table while
+      ``CONTROL[3]`` is set
 11    read-modify-write with a data length other than 8
 12    target logical address does not match
 ===== =================================================================
@@ -282,6 +284,24 @@ command gets a reply with its code if it asked for one. An unverified write
 writes each word as it arrives, so a later data CRC error or early end leaves
 the words before it written; the reply then carries code 4 or 5. A verified
 write is held in the staging buffer and written only after its data CRC passes.
+
+Table write protection
+~~~~~~~~~~~~~~~~~~~~~~
+
+While ``CONTROL[3]`` is set, a write, verified or not, or a read-modify-write
+whose range touches the routing table is refused with code 10 at the header
+check. The protection is one more cause of code 10, so it is judged after
+codes 2, 12, 3, 11 and 9, together with the address checks. Nothing of the
+command is written or staged, its data is spilled, the reply carries code 10
+if the command asks for one, and ``RMAP_ERRORS[23:16]`` counts it. Reads of the
+table are served. Switch lookups and the scrubber's write-back into the table
+do not see the bit, so a corrected word is still written back.
+
+Only the RMAP target writes ``CONTROL``, and it runs one command at a time, so
+the bit cannot change while a command is checked or executed. A write that sets
+the bit protects the table from the next command on. ``CONTROL[3]`` resets to 0
+with the pad reset and with a ``clk_cfg`` soft reset, and a ``clk_core`` soft
+reset leaves it as it is.
 
 The reply goes back through the switch as a packet from port 0. Its first
 characters are the command's reply address with leading zeros removed,
@@ -307,9 +327,11 @@ Registers are 32 bits in ``clk_cfg``. Reserved bits read 0 and ignore writes.
 =========== ================ ===== ========== =====================================
 Address     Name             Type  Reset      Fields
 =========== ================ ===== ========== =====================================
-0x0001_0000 ``ID``           RO    0x52545201 identification
+0x0001_0000 ``ID``           RO    0x525452xx identification, [7:0] revision
 0x0001_0004 ``CONTROL``      RW    0x00000007 [0] scrub enable, [1] timeout enable,
-                                              [2] time-code forwarding enable
+                                              [2] time-code forwarding enable,
+                                              [3] routing-table write protection
+                                              (revision 0x02 on)
 0x0001_0008 ``SOFT_RESET``   WO    \-         [0] ``clk_core``, [1] ``clk_link``,
                                               [2] ``clk_cfg``, [7:4] port 1 to 4
 0x0001_000C ``TIMEOUT``      RW    0x000003E8 [15:0] blocking timeout in units of
@@ -333,6 +355,10 @@ Address     Name             Type  Reset      Fields
 0x0001_004C ``PORT_ECC``     RC    0          port 1: [15:0] corrected, [31:16]
                                               uncorrectable
 =========== ================ ===== ========== =====================================
+
+The revision is 0x01 in release 1.5 and 0x02 in release 1.6, which is the
+same chip with a metal-only change (``ID`` reads 0x52545201 and 0x52545202).
+Release 1.5 has no ``CONTROL[3]``: the bit reads 0 and ignores writes there.
 
 Ports 2, 3 and 4 repeat the four port registers at ``0x0001_0050``,
 ``0x0001_0060`` and ``0x0001_0070``. An address in the register region that is

@@ -22,6 +22,11 @@ REG_ECC_TABLES = 0x1C
 REG_RMAP_ERRORS = 0x20
 REG_SPILLED = 0x24
 
+ID_PREFIX = 0x525452
+CONTROL_TABLE_PROTECT = 0x8
+SOFT_RESET_CORE = 0x1
+SOFT_RESET_CFG = 0x4
+
 
 def port_reg(port, offset):
     """Register offset of PORT_CONTROL (0), PORT_STATUS (4), PORT_ERRORS (8), PORT_ECC (12)."""
@@ -150,14 +155,21 @@ class Target:
 
     Words of packet memory that were never written are unknown (the SRAMs
     power up random), so the model keeps only what it wrote and refuses to
-    predict a read of anything else.
+    predict a read of anything else. Revision 0x02 adds CONTROL[3], the
+    write protection of the routing table.
     """
 
-    def __init__(self):
+    def __init__(self, revision=1):
+        self.revision = revision
         self.pktmem = {}
         self.table = {}
+        self.pending_reset = 0
+        self.reset_registers()
+
+    def reset_registers(self):
+        """Registers and counters as after a pad reset or a clk_cfg soft reset."""
         self.regs = {
-            REG_ID: 0x52545201,
+            REG_ID: (ID_PREFIX << 8) | self.revision,
             REG_CONTROL: 0x00000007,
             REG_TIMEOUT: 0x000003E8,
             REG_TARGET: 0x000000FE,
@@ -195,6 +207,14 @@ class Target:
     @property
     def key(self):
         return (self.regs[REG_TARGET] >> 8) & 0xFF
+
+    @property
+    def control_mask(self):
+        return 0xF if self.revision >= 2 else 0x7
+
+    @property
+    def table_protected(self):
+        return bool(self.regs[REG_CONTROL] & CONTROL_TABLE_PROTECT)
 
     # address map
     @staticmethod
@@ -237,7 +257,9 @@ class Target:
             return
         offset = address - REG_BASE
         if offset == REG_CONTROL:
-            self.regs[offset] = value & 0x7
+            self.regs[offset] = value & self.control_mask
+        elif offset == REG_SOFT_RESET:
+            self.pending_reset |= value & 0xF7
         elif offset == REG_TIMEOUT:
             self.regs[offset] = value & 0xFFFF
         elif offset == REG_TARGET:
@@ -324,6 +346,9 @@ class Target:
             status = STATUS_OVERRUN
         elif extended != 0 or self.region(address, 4 if is_rmw else length) is None:
             status = STATUS_ADDRESS
+        elif ((is_write or is_rmw) and self.table_protected
+              and self.region(address, 4 if is_rmw else length) == "table"):
+            status = STATUS_ADDRESS
         if is_rmw and status == STATUS_OK:
             status, old = self._rmw(address, payload, end)
             if status == STATUS_OK:
@@ -347,7 +372,12 @@ class Target:
             self.other_errors += 1
         self._sync_counters()
 
-        if not wants_reply:
+        # A write that resets clk_core or clk_cfg gets no reply.
+        reset = self.pending_reset
+        self.pending_reset = 0
+        if reset & SOFT_RESET_CFG:
+            self.reset_registers()
+        if not wants_reply or reset & (SOFT_RESET_CORE | SOFT_RESET_CFG):
             return None
         reply = list(reply_address)
         while reply and reply[0] == 0:

@@ -28,8 +28,8 @@ class Router:
     delivery to a link is returned as (port, characters).
     """
 
-    def __init__(self):
-        self.target = Target()
+    def __init__(self, revision=1):
+        self.target = Target(revision)
         self.links_running = {port: True for port in LINK_PORTS}
 
     def route(self, chars):

@@ -6,8 +6,9 @@ import unittest
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
 
-from rmap import (CRC_TABLE, EEP, EOP, READ_CODE, REG_BASE, REG_RMAP_ERRORS, TABLE_BASE,  # noqa: E402
-                  Command, Target, crc8, word_bytes, write_code)
+from rmap import (CRC_TABLE, EEP, EOP, READ_CODE, REG_BASE, REG_CONTROL, REG_ID,  # noqa: E402
+                  REG_RMAP_ERRORS, REG_SOFT_RESET, REG_TIMEOUT, RMW_CODE, TABLE_BASE, Command,
+                  Target, crc8, word_bytes, write_code)
 from spw_model import Router, entry  # noqa: E402
 
 
@@ -95,6 +96,150 @@ class RouterTest(unittest.TestCase):
         self.assertEqual(router.inject([40, 7, EOP]), [(3, [40, 7, EOP])])
         self.assertEqual(router.inject([41, 7, EOP]), [(4, [7, EOP])])
         self.assertEqual(router.target.address_spills, 2)
+
+
+def words_bytes(words):
+    data = []
+    for word in words:
+        data += word_bytes(word)
+    return data
+
+
+class TableProtectionTest(unittest.TestCase):
+
+    ENTRIES = [entry(1), entry(2, delete=True), entry(3), entry(4, delete=True)]
+
+    def setUp(self):
+        self.target = Target(revision=2)
+        for number, value in enumerate(self.ENTRIES):
+            self.target.poke(TABLE_BASE + 4 * (40 + number), value)
+
+    def run_command(self, command, **build):
+        return self.target.execute(command.build(**build))
+
+    def write(self, address, words, **options):
+        return self.run_command(Command(write_code(**options), address, 4 * len(words),
+                                        words_bytes(words)))
+
+    def protect(self, value=0xF):
+        reply = self.write(REG_BASE + REG_CONTROL, [value])
+        self.assertEqual(reply[3], 0)
+
+    def table_words(self):
+        return [self.target.table_entry(40 + number) for number in range(4)]
+
+    def refused(self):
+        return (self.target.regs[REG_RMAP_ERRORS] >> 16) & 0xFF
+
+    def test_identification(self):
+        self.assertEqual(Target().regs[REG_ID], 0x52545201)
+        self.assertEqual(self.target.regs[REG_ID], 0x52545202)
+
+    def test_control_bit_3_exists_from_revision_2(self):
+        base = Target()
+        base.poke(REG_BASE + REG_CONTROL, 0xF)
+        self.assertEqual(base.regs[REG_CONTROL], 0x7)
+        self.assertEqual(self.target.regs[REG_CONTROL], 0x7)
+        self.protect()
+        self.assertEqual(self.target.regs[REG_CONTROL], 0xF)
+
+    def test_unverified_writes_refused(self):
+        self.protect()
+        reply = self.write(TABLE_BASE + 4 * 40, [entry(0)] * 4)
+        self.assertEqual(reply[3], 10)
+        self.assertEqual(len(reply), 9)
+        self.assertIsNone(self.write(TABLE_BASE + 4 * 42, [entry(0)], reply=False))
+        self.assertEqual(self.table_words(), self.ENTRIES)
+        self.assertEqual(self.refused(), 2)
+
+    def test_verified_write_refused(self):
+        self.protect()
+        reply = self.write(TABLE_BASE + 4 * 40, [entry(0)] * 4, verify=True)
+        self.assertEqual(reply[3], 10)
+        self.assertEqual(self.table_words(), self.ENTRIES)
+        reply = self.write(0x0200, [0x11111111], verify=True)
+        self.assertEqual(reply[3], 0)
+        self.assertEqual(self.target.pktmem, {0x0200: 0x11111111})
+        self.assertEqual(self.refused(), 1)
+
+    def test_read_modify_write_refused_with_empty_reply(self):
+        self.protect()
+        data = word_bytes(entry(0)) + word_bytes(0x7FF)
+        reply = self.run_command(Command(RMW_CODE, TABLE_BASE + 4 * 41, 8, data))
+        self.assertEqual(reply[3], 10)
+        self.assertEqual(reply[7:11], [0, 0, 0, 0])
+        self.assertEqual(reply[12:], [EOP])
+        self.assertEqual(self.table_words(), self.ENTRIES)
+        self.assertEqual(self.refused(), 1)
+
+    def test_reads_served(self):
+        self.protect()
+        reply = self.run_command(Command(READ_CODE, TABLE_BASE + 4 * 40, 16))
+        self.assertEqual(reply[3], 0)
+        self.assertEqual(reply[12:28], words_bytes(self.ENTRIES))
+        self.assertEqual(self.refused(), 0)
+
+    def test_packet_memory_and_registers_written(self):
+        self.protect()
+        self.assertEqual(self.write(0x0000, [0xCAFEF00D])[3], 0)
+        self.assertEqual(self.write(REG_BASE + REG_TIMEOUT, [0x123])[3], 0)
+        self.assertEqual(self.target.pktmem[0x0000], 0xCAFEF00D)
+        self.assertEqual(self.target.regs[REG_TIMEOUT], 0x123)
+
+    def test_crossing_into_the_table_is_refused_anyway(self):
+        reply = self.write(TABLE_BASE - 4, [0, entry(0)])
+        self.assertEqual(reply[3], 10)
+
+    def test_earlier_checks_win(self):
+        self.protect()
+        address = TABLE_BASE + 4 * 40
+        data = word_bytes(entry(0))
+        cases = [
+            (Command(write_code(increment=False), address, 4, data), 2),
+            (Command(write_code(), address, 4, data, target=0xFD), 12),
+            (Command(write_code(), address, 4, data, key=0x55), 3),
+            (Command(RMW_CODE, address, 4, data), 11),
+        ]
+        for command, status in cases:
+            self.assertEqual(self.run_command(command)[3], status)
+        self.assertEqual(self.table_words(), self.ENTRIES)
+
+    def test_cleared_bit_lets_writes_land(self):
+        self.protect()
+        self.protect(0x7)
+        reply = self.write(TABLE_BASE + 4 * 40, [entry(4)], verify=True)
+        self.assertEqual(reply[3], 0)
+        self.assertEqual(self.target.table_entry(40), entry(4))
+
+    def test_revision_1_ignores_the_bit(self):
+        base = Target()
+        base.poke(REG_BASE + REG_CONTROL, 0xF)
+        reply = base.execute(Command(write_code(), TABLE_BASE, 4, word_bytes(entry(2))).build())
+        self.assertEqual(reply[3], 0)
+        self.assertEqual(base.table_entry(0), entry(2))
+
+    def test_core_reset_keeps_the_bit(self):
+        self.protect()
+        self.assertIsNone(self.write(REG_BASE + REG_SOFT_RESET, [0x1]))
+        self.assertEqual(self.target.regs[REG_CONTROL], 0xF)
+        self.assertEqual(self.write(TABLE_BASE + 4 * 40, [entry(0)])[3], 10)
+
+    def test_cfg_reset_clears_the_bit(self):
+        self.protect()
+        self.write(REG_BASE + REG_TIMEOUT, [0x55])
+        self.assertIsNone(self.write(REG_BASE + REG_SOFT_RESET, [0x4]))
+        self.assertEqual(self.target.regs[REG_CONTROL], 0x7)
+        self.assertEqual(self.target.regs[REG_TIMEOUT], 0x3E8)
+        self.assertEqual(self.target.regs[REG_ID], 0x52545202)
+        self.assertEqual(self.write(TABLE_BASE + 4 * 40, [entry(0)])[3], 0)
+        self.assertEqual(self.target.table_entry(40), entry(0))
+        self.assertEqual(self.target.table_entry(41), self.ENTRIES[1])
+
+    def test_lookups_ignore_the_bit(self):
+        router = Router(revision=2)
+        router.target.poke(TABLE_BASE + 4 * 40, entry(3, delete=True))
+        router.target.poke(REG_BASE + REG_CONTROL, 0xF)
+        self.assertEqual(router.inject([40, 7, EOP]), [(3, [7, EOP])])
 
 
 if __name__ == "__main__":
