@@ -48,6 +48,13 @@ if {$level eq "partition"} {
   fail "IR_LEVEL is $level, not partition or chip"
 }
 set config [read_text $root/signoff/$design.toml]
+
+# The supply points may stand in a file that the configuration includes.
+if {[regexp {(?n)^include\s*=\s*(.*)$} $config -> included]} {
+  foreach path [regexp -all -inline {"[^"]+"} $included] {
+    append config \n [read_text $root/[string trim $path \"]]
+  }
+}
 set limits [read_text $root/signoff/$design.limits.toml]
 
 # A key of one table in a TOML file, as its raw text

@@ -26,7 +26,7 @@ foreach master [lsort -unique [lmap instance [[ord::get_db_block] getInsts] {$in
 }
 write_verilog -remove_cells $physical $::env(FLAT_NETLIST)
 EOF
-for level in spw_port spw_router; do
+for level in spw_port "${FLAT_CHIP_LEVEL:-spw_router}"; do
   database="$FLAT_BUILD/$level/results/6_final.odb"
   netlist="$FLAT_OUT/${level}_final.v"
   if [ -f "$database" ] && [ ! "$netlist" -nt "$database" ]; then

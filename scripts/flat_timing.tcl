@@ -109,7 +109,9 @@ proc level_files {level tag} {
   return [list $netlist $spef]
 }
 lassign [level_files spw_port PORT] port_netlist port_spef
-lassign [level_files spw_router CHIP] chip_netlist chip_spef
+# A metal-only revision of the chip has a build folder of its own.
+set chip_level [expr {[info exists ::env(FLAT_CHIP_LEVEL)] ? $::env(FLAT_CHIP_LEVEL) : "spw_router"}]
+lassign [level_files $chip_level CHIP] chip_netlist chip_spef
 set sdc_file [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/spw_router_$mode.sdc"}]
 
 # Standard cells
@@ -538,7 +540,16 @@ foreach group [lsort -index 1 $groups] {
   figure ${check}_tns/$capture $tns 0.0 [expr {$tns >= 0}]
 }
 
-set hold_reserve 0.03
+# A metal-only change is what the reserve is for, so its own build is held
+# to 0 ns (FLAT_HOLD_RESERVE) and the reserve it used is read off.
+# Every endpoint's worst slack by check, for comparing two builds
+set dump [open $out/${mode}_$corner.endpoints w]
+dict for {key slack} $worst {
+  puts $dump [list {*}$key [format %.4f $slack]]
+}
+close $dump
+
+set hold_reserve [expr {[info exists ::env(FLAT_HOLD_RESERVE)] ? $::env(FLAT_HOLD_RESERVE) : 0.03}]
 if {$corner eq "fast" && ![dict size $reserve_worst]} {
   problem "no hold path outside the partitions' own clocks for the reserve"
 }

@@ -4,7 +4,14 @@ set -u
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 formal="$root/formal/mutants"
-out="${PROVE_OUT:-$root/build/prove_mutants}"
+out="$(realpath -m -s "${PROVE_OUT:-$root/build/prove_mutants}")"
+
+# RTL tree to prove on, the project itself unless PROVE_RTL names another
+# one with the same layout (the patched copy of revision 0x02)
+if ! rtl="$(cd "${PROVE_RTL:-$root}" 2> /dev/null && pwd)"; then
+  echo "prove_mutants: PROVE_RTL $PROVE_RTL is not a folder" >&2
+  exit 2
+fi
 
 # RTL file of each fault and its module, renamed in the patched copy
 proofs=(rd_bin_always_follows null_sent_kept_on_disable rx_reset_stages_ignore_test_mode
@@ -38,6 +45,8 @@ usage() {
   echo "usage: scripts/prove_mutants.sh [NAME[=PATCH]]..." >&2
   echo "  NAME is one of: ${proofs[*]}" >&2
   echo "  PATCH replaces formal/mutants/NAME.patch" >&2
+  echo "  PROVE_RTL names the tree that holds rtl/ (default the project)" >&2
+  echo "  PROVE_OUT names the output folder (default build/prove_mutants)" >&2
   exit 2
 }
 
@@ -64,6 +73,12 @@ if [ ${#selected[@]} -eq 0 ]; then
   selected=("${proofs[@]}")
 fi
 
+# rmap_target with the table write protection of revision 0x02
+defines=""
+if grep -qw cfg_table_protect "$rtl/rtl/top/rmap_target.v" 2> /dev/null; then
+  defines="-D TABLE_PROTECT"
+fi
+
 mkdir -p "$out"
 worst=0
 count=0
@@ -79,15 +94,15 @@ for name in "${selected[@]}"; do
   # The patched copy gets its own module name, so that both versions can
   # be read into one design.
   problem=""
-  for need in "$patch" "$formal/$name.sby" "$root/$file"; do
+  for need in "$patch" "$formal/$name.sby" "$rtl/$file"; do
     if [ ! -f "$need" ]; then
       problem="missing $need"
     fi
   done
-  if [ -z "$problem" ] && ! patch --fuzz=0 -s -o "$work/mutant/$base" "$root/$file" < "$patch" > "$work/patch.log" 2>&1; then
+  if [ -z "$problem" ] && ! patch --fuzz=0 -s -o "$work/mutant/$base" "$rtl/$file" < "$patch" > "$work/patch.log" 2>&1; then
     problem="$patch does not apply to $file"
   fi
-  if [ -z "$problem" ] && cmp -s "$root/$file" "$work/mutant/$base"; then
+  if [ -z "$problem" ] && cmp -s "$rtl/$file" "$work/mutant/$base"; then
     problem="$patch changes nothing"
   fi
   if [ -z "$problem" ]; then
@@ -95,6 +110,19 @@ for name in "${selected[@]}"; do
     if [ "$(grep -c "^module ${module[$name]}_mutant [(#]" "$work/mutant/$base")" != 1 ]; then
       problem="module ${module[$name]} not found in the patched copy"
     fi
+  fi
+
+  # sby takes [files] relative to the folder it runs in. On another tree the
+  # job is a copy of the .sby whose miter files point back into the project,
+  # and read_slang is given the defines there.
+  job="$formal/$name.sby"
+  if [ -z "$problem" ] && { [ "$rtl" != "$root" ] || [ -n "$defines" ]; }; then
+    job="$work/$name.sby"
+    edits=(-e "s#^formal/mutants/#$formal/#")
+    if [ -n "$defines" ]; then
+      edits+=(-e "s#\(^\|: \)read_slang #\1read_slang $defines #")
+    fi
+    sed "${edits[@]}" "$formal/$name.sby" > "$job"
   fi
 
   for task in ${tasks[$name]:--}; do
@@ -105,7 +133,7 @@ for name in "${selected[@]}"; do
     status="ERROR"
     if [ -z "$problem" ]; then
       dir="$work/sby${task:+_$task}"
-      (cd "$root" && MUTANT_DIR="$work/mutant" sby -f -d "$dir" "$formal/$name.sby" $task) > "$dir.log" 2>&1
+      (cd "$rtl" && MUTANT_DIR="$work/mutant" sby -f -d "$dir" "$job" $task) > "$dir.log" 2>&1
       rc=$?
       status="$(awk '{print $1; exit}' "$dir/status" 2>/dev/null)"
       if [ "$rc" -ne 0 ] && [ "$status" = "PASS" ]; then

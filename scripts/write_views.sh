@@ -640,8 +640,14 @@ def check_sdc(toml_path, level, mode, copy, source, log):
     problems = []
     with open(toml_path, "rb") as file:
         config = tomllib.load(file)
+    # The modes may stand in an included file.
+    included = config.get("include", [])
+    entries = list(config.get("mode", []))
+    for path in [included] if isinstance(included, str) else included:
+        with open(os.path.join(os.path.dirname(os.path.dirname(toml_path)), path), "rb") as file:
+            entries += tomllib.load(file).get("mode", [])
     expected = f"constraints/{level}_{mode}.sdc"
-    modes = {entry.get("name"): entry.get("sdc") for entry in config.get("mode", [])}
+    modes = {entry.get("name"): entry.get("sdc") for entry in entries}
     if sorted(modes) != ["func", "shift"]:
         problems.append(f"{toml_path} has the modes {sorted(modes)}")
     if modes.get(mode) != [expected]:

@@ -9,7 +9,7 @@ depth 3
 smtbmc yices
 
 [script]
-read_slang --top tbl_ack_q_never_reset_miter rst_sync.v secded_enc.v secded_dec.v sram_1p_256x48.v rmap_crc.v rmap_staging.v rmap_target.v rmap_target_mutant.v tbl_ack_q_never_reset.sv
+read_slang -Werror=unconnected-input-port --top tbl_ack_q_never_reset_miter rst_sync.v secded_enc.v secded_dec.v sram_1p_256x48.v rmap_crc.v rmap_staging.v rmap_target.v rmap_target_mutant.v tbl_ack_q_never_reset.sv
 prep -top tbl_ack_q_never_reset_miter
 flatten
 # reply_address_byte reads beyond reply_address while reply_count is 0 and

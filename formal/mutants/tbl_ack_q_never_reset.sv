@@ -1,4 +1,8 @@
 // u_rmap_target.tbl_ack_q never reset, against rmap_target with every input free
+//
+// TABLE_PROTECT is defined by prove_mutants.sh when rmap_target has the
+// cfg_table_protect input of revision 0x02. Both copies then share one free
+// input. Left open, the port would be tied to 0 and only that case proved.
 module tbl_ack_q_never_reset_miter (
   input wire        clk_cfg,
   input wire        rst_cfg_n,
@@ -8,6 +12,9 @@ module tbl_ack_q_never_reset_miter (
   input wire [7:0]  cfg_target_address,
   input wire [7:0]  cfg_target_key,
   input wire        cfg_scrub_enable,
+`ifdef TABLE_PROTECT
+  input wire        cfg_table_protect,
+`endif
   input wire [8:0]  cmd_char,
   input wire        cmd_valid,
   input wire        reply_ready,
@@ -34,6 +41,9 @@ module tbl_ack_q_never_reset_miter (
     .cfg_target_address (cfg_target_address),
     .cfg_target_key     (cfg_target_key),
     .cfg_scrub_enable   (cfg_scrub_enable),
+`ifdef TABLE_PROTECT
+    .cfg_table_protect  (cfg_table_protect),
+`endif
     .cmd_char           (cmd_char),
     .cmd_valid          (cmd_valid),
     .cmd_take           (out_rtl[0]),
@@ -75,6 +85,9 @@ module tbl_ack_q_never_reset_miter (
     .cfg_target_address (cfg_target_address),
     .cfg_target_key     (cfg_target_key),
     .cfg_scrub_enable   (cfg_scrub_enable),
+`ifdef TABLE_PROTECT
+    .cfg_table_protect  (cfg_table_protect),
+`endif
     .cmd_char           (cmd_char),
     .cmd_valid          (cmd_valid),
     .cmd_take           (out_mutant[0]),
