@@ -95,7 +95,8 @@ $(REV2_RESULTS)/6_final.odb: $(REV2_STAMPS)/eco.hash $(REV2_BUILD)/patch/patch.v
 	$(REV2_ORFS) run RUN_SCRIPT=$(REV2_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco \
 	  BASE_ODB=$(BASE_RESULTS)/6_final.odb PATCH_NETLIST=$(REV2_BUILD)/patch/patch.v
 	cp $(BASE_RESULTS)/6_final.sdc $(REV2_RESULTS)/6_1_fill.sdc
-	$(REV2_ORFS) do-6_final.sdc do-6_report do-gds
+	cp $(BASE_RESULTS)/6_final.sdc $(REV2_RESULTS)/6_final.sdc
+	$(REV2_ORFS) do-6_report do-gds
 	python3 $(REV2_DIR)/rerouted.py $(BASE_RESULTS)/6_final.def $(REV2_RESULTS)/6_final.def $(REV2_BUILD)/reports/6_eco_nets.txt
 
 # Stream with the base's seal ring and base-layer fill

@@ -450,78 +450,38 @@ foreach {bit from to pin} {0 u_high u_low L_LO 1 u_low u_high L_HI} {
 }
 
 # Nets left without loads
-# The router stops on a changed net whose one pin no guide reaches
-# (DRT-0222), so a tie or revision cell left with nothing to drive loses
-# its net, as the spares' outputs have none.
-# Nets go by name, so that the reroute takes them in the same order in
-# every run.
+# A tie or revision cell left with nothing to drive keeps its net, so that
+# the netlist still holds it, but loses the net's wire. Such a net is special
+# for the reroute, since the router stops on a changed net whose one pin no
+# guide reaches (DRT-0222). In run release-1.6-eco these nets were first
+# removed, and sign-off counted their four cells as removed from the netlist.
+# Nets go by name, so that the reroute takes them in the same order in every
+# run.
 set by_name {}
 foreach net [lsearch -all -inline -not -exact $touched NULL] {
   dict set by_name [$net getName] $net
 }
-set touched [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 set kept {}
-foreach net $touched {
+set idle {}
+foreach name [lsort [dict keys $by_name]] {
+  set net [dict get $by_name $name]
   if {[loads $net]} {
     lappend kept $net
     continue
   }
-  puts $report "Net [$net getName] has no load left and is removed"
-  $net setDoNotTouch 0
+  puts $report "Net [$net getName] has no load left and keeps only its driver"
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $inst setDoNotTouch $held
-  }
-  odb::dbNet_destroy $net
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $net setSpecial
+  $net setDoNotTouch $held
+  lappend idle $net
 }
-set touched $kept
 
-# Diodes
-# A reroute in metal alone cannot add a diode, so a patch input far from its
-# driver takes the nearest free spare diode. The first trial of this stage
-# left one antenna violation without them.
-set diode_distance [expr {300 * $dbu}]
-set used_diodes {}
-foreach cell $patch_cells {
-  lassign $cell name kind connections
-  set spare [dict get $spare_of $name]
-  foreach iterm [$spare getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set source [driver [$iterm getNet]]
-    if {$source eq "NULL" || [distance [centre $source] [centre $iterm]] < $diode_distance} {
-      continue
-    }
-    set best "NULL"
-    foreach diode [$block getInsts] {
-      if {![string match spare_group* [$diode getName]] || [[$diode getMaster] getName] ne "sg13g2_antennanp"} {
-        continue
-      }
-      if {[[$diode findITerm A] getNet] ne "NULL" || $diode in $used_diodes} {
-        continue
-      }
-      set gap [distance [centre [$diode findITerm A]] [centre $iterm]]
-      if {$best eq "NULL" || $gap < $best_gap} {
-        set best $diode
-        set best_gap $gap
-      }
-    }
-    if {$best eq "NULL"} {
-      error "eco: no free spare diode for [$spare getName]"
-    }
-    lappend used_diodes $best
-    reconnect [$best findITerm A] [$iterm getNet]
-    puts $report "Diode [$best getName] on [[$iterm getNet] getName] at [$spare getName]/[[$iterm getMTerm] getName], [microns $best_gap] um from it, [microns [distance [centre $source] [centre $iterm]]] um from the driver"
-  }
-}
+set touched $kept
 
 # Fanout
 foreach net $touched {
@@ -545,6 +505,12 @@ foreach row $table {
 # clear without moving a neighbour, before it stopped with DRT-0300.
 source $::env(PROJECT_ROOT)/flow/spw_router/eco_route.tcl
 set violations [eco_reroute $touched 6_eco 0]
+foreach net $idle {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $net clearSpecial
+  $net setDoNotTouch $held
+}
 puts $report "\nnets_rerouted: [llength $touched] touched by the patch"
 puts $report "detailed route violations: $violations"
 if {$violations} {
