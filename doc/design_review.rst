@@ -533,3 +533,77 @@ finding below has its run.
      - Runs release-1.5-content and release-1.5: the top's sinks at slow
        span 3.952 to 4.158 ns (4.392 before), flat clk_scan skew 0.609 ns
        at slow (closed)
+   * - R36
+     - The chip's worst setup at slow is a reset recovery path, +0.023 ns
+       into ``u_pktmem.dout[28]``, and a metal-only change that loads or
+       reroutes a reset net can take that margin.
+     - medium
+     - The change reads the recovery and removal slack of every reset net that
+       it loads or reroutes, and of that path, before and after.
+     - ``scripts/compare_flat.py`` on run release-1.6-eco: the path stays at
+       +0.023 ns (flat, slow), and the flops on ``net2394``, the reset leaf
+       that ``CONTROL[3]`` joins, go from +25.73 to +25.66 ns of recovery and
+       from +2.89 to +2.96 ns of removal at slow (closed)
+   * - R37
+     - Editing ``rtl/`` for a metal-only change would make the chip's stage
+       stamps resynthesize and lay out the whole top again, so sign-off would
+       judge a new layout, not the change.
+     - high
+     - ``rtl/`` and ``constraints/`` stay as released and are locked, the
+       change is a patch in ``eco/`` applied to a copy, with its own
+       configuration, targets and build folder.
+     - ``signoff run signoff/spw_router_rev2.toml``: ``frozen`` 7 of 7 and the
+       goals on run release-1.6-eco; ``lock`` passes (closed)
+   * - R38
+     - Protection at the table's write enable would stop the scrubber's
+       write-back, and protection judged word by word would let the first
+       words of an unverified write land.
+     - high
+     - The protection is judged once, at the header check, as a cause of
+       status 10.
+     - ``spw_router_tb`` with ``eco/bench.patch``: ``+test=rmap`` (protected
+       writes leave every table word unchanged) and ``+test=ecc`` (a
+       corrected word is written back while protected) (closed)
+   * - R39
+     - The Activ and GatPoly fill and the seal ring exist only in the stream,
+       and fill drawn again would move them, so a metal-only change would
+       change base masks.
+     - high
+     - The change's stream takes them from the base's stream and draws only
+       the metal fill again, and the masks that change come from a
+       layer-by-layer comparison.
+     - ``flow/spw_router_rev2/stream.py`` and ``scripts/compare_masks.py`` on
+       run release-1.6-eco: every base layer, the seal ring and the top
+       metals and vias are equal; Metal1 to Metal5 and Via1 to Via4 change
+       (closed)
+   * - R40
+     - A spare flop by the RMAP target has that unit's combined reset, so
+       ``CONTROL[3]`` there would clear on a ``clk_core`` soft reset, and the
+       reset leaves are at the fanout limit.
+     - medium
+     - ``CONTROL[3]`` is the spare flop nearest the ``CONTROL`` flops, on a
+       leaf of their reset tree with room for one more load, and the stage
+       stops on a net that would carry more than eight loads.
+     - ``flow/spw_router_rev2/eco.tcl`` (``spare_flop0`` on ``net2394``, 7
+       loads); ``spw_router_tb +test=reset_core`` and ``+test=reset_cfg`` with
+       the patched bench (closed)
+   * - R41
+     - The reroute moves neighbouring nets and the base's own reroute inserts
+       diodes, and flat timing fails any hold under the reserve.
+     - medium
+     - Diode insertion is off, an antenna violation stops the stage (a
+       layer change or a spare diode would fix it), the nets that changed
+       are listed, and the change's flat hold is held at 0 ns.
+     - Run release-1.6-eco: no antenna violation and no diode needed, 74
+       nets differ from the base (31 touched), the largest move of a clock
+       sink is 0.009 ns, and the worst flat hold outside a partition's own
+       clocks at fast goes from +0.050 to +0.048 ns in func and from +0.050
+       to +0.046 ns in shift, so the change used 0.002 and 0.004 ns of the
+       0.03 ns reserve (closed)
+   * - R42
+     - The release does not fit one session: the base, the change and a
+       clean clone of the release commit take three builds.
+     - low
+     - The base build starts first and is reused for the change, and the
+       clean clone of the release commit may run in the next session.
+     - Run release-1.6-eco; the clean clone is still to run (open)

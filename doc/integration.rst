@@ -449,6 +449,72 @@ the CONTROL flops to the RMAP header check, 390 um from the RMAP target's
 their block. The 750 um wire is the one that needs a spare diode, and it can
 be driven by the group's ``sg13g2_buf_4``.
 
+Revision 0x02 in metal
+----------------------
+
+Revision 0x02 adds ``CONTROL[3]``, the routing table's write protection, to
+release 1.5 in metal alone. ``make -f flow/spw_router_rev2.mk rev2`` builds it
+in ``build/spw_router_rev2`` from the base's routed database,
+``build/spw_router/results/6_final.odb``, which ``make`` rebuilds unchanged
+from the frozen sources. ``flow/spw_router_rev2/eco.tcl`` reads the patch
+netlist (``patch.v`` mapped by ``patch_map.tcl`` onto the spare kinds), finds
+each tap in the base netlist and checks its driver, takes for every patch
+cell the nearest free spare of its kind to the pins that it joins, and moves
+the used inputs from their tie nets. It then reroutes only the nets that it
+touched, with no antenna repair, checks fanout and antennas, and writes a
+table of what it did to ``reports/6_eco_patch.txt``. No cell is added,
+removed, moved or resized.
+
+=========================== ===================================================
+Part                        Cells used (run release-1.6-eco)
+=========================== ===================================================
+``CONTROL[3]``              ``spare_flop0``, 235 um from the ``CONTROL`` flops,
+                            with ``RESET_B`` on ``net2394``, a leaf of the
+                            ``rst_cfg_n`` tree of ``CONTROL[2:0]``
+its write                   one ``mux2_1`` on the decoded write enable of
+                            ``CONTROL[2:0]`` and ``bus_wdata[3]``
+its read-back               two inverters, one ``nand2_1`` and one ``a21o_1``
+                            into the next state of ``reg_rdata[3]``
+status 10 in the RMAP       one ``buf_4`` (driving a 678 um wire into one
+target                      ``nand2_1`` input), that ``nand2_1``, one
+                            ``nor2_1``, two inverters and one ``a21o_1`` into
+                            the zero check of ``extended[0]``
+revision 0x02               bit 0 moves to its tie-low cell and bit 1 to its
+                            tie-high cell
+=========================== ===================================================
+
+The spares come from groups 0 and 7 by the register file and group 4 by the
+RMAP target. The 31 touched nets carry 3,109 um of new wire, and the long
+wire passes the antenna check without a diode, so the spare diodes stay free.
+The tie and revision cells left without a load keep their nets, unrouted, so
+the netlist still holds them. The detailed
+router also redraws parts of 43 neighbouring nets, most of them clock nets
+whose tapered pin stubs it draws again, so ``reports/6_eco_nets.txt`` lists 74
+nets whose routing differs from the base (``flow/spw_router_rev2/rerouted.py``
+compares the two DEFs). Metal5 changes too, by 30.8 um2 on four nets, since the
+detailed router used it although the global route gave it no capacity. Holding
+every other net as fixed special wiring kept Metal5 off the reroute but left
+eight Metal2 shorts at the spare pins, and the router then stopped (DRT-0300).
+
+``flow/spw_router_rev2/stream.py`` writes the change's stream. It takes the
+seal ring, the Activ and GatPoly fill and the TopMetal fill from the base's
+stream, and draws only the Metal1 to Metal5 fill again, in the same way as
+``seal_fill.py``. ``scripts/compare_masks.py`` compares the two streams layer by
+layer and names the masks that change:
+
+=============================== ===============================================
+Masks                           Revision 0x02 against release 1.5
+=============================== ===============================================
+Metal1 to Metal5, Via1 to Via4  changed (wires and their fill)
+every base layer, TopVia1,      unchanged, and the seal ring too
+TopMetal1, TopVia2, TopMetal2
+=============================== ===============================================
+
+The change's hand-off views come from its own build folder:
+``make -f flow/spw_router_rev2.mk rev2-views`` writes and checks them in
+``build/spw_router_rev2/views``, as ``make views`` does for the base. The
+partition is unchanged, so its GDS, LEF and Liberty there are release 1.5's.
+
 Kept corner
 -----------
 

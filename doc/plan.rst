@@ -656,11 +656,12 @@ the clock trees on the extraction, and ``flow/spw_router/eco.tcl`` repairs hold,
 setup, slew and capacitance, each with an incremental reroute. An RTL or bench change is kept as a patch
 in ``eco/``, and ``make`` applies it to a copy of the sources, so the frozen
 files are never edited. No tool computes a functional patch, so the patched RTL
-is synthesized and the fan-in cones of the changed registers are copied from
-that netlist into the database. The new netlist is then the one that the
-equivalence check compares against. The layout has no spare cells, so such a
-change places new cells in the gaps between the old ones and cannot be made in
-metal alone.
+is synthesized, and that netlist is the one that the equivalence check
+compares against. Since release 1.5 both levels carry spare cells and a
+metal-programmable revision (integration notes, Spare cells and revision), so a
+small change is made in metal alone: the change is written as a few gates
+between nets of the frozen netlist, mapped onto the spare kinds, and joined to
+the nearest free spares, while every base layer stays as it was.
 
 Each ECO has its own sign-off configuration, its own ``make`` targets and its
 own build folder, so the frozen build stays whole beside it. The configuration
@@ -678,6 +679,9 @@ hold, slew or capacitance       ``logic``, ``placement``, ``pins``, ``pin_order`
 repair by ``eco.tcl``           ``outline``
 functional patch from ``eco/``  ``placement``, ``pins``, ``pin_order``,
                                 ``outline``
+metal-only functional patch     ``base_layers``, ``placement``, ``clock_tree``,
+on spares                       ``ports``, ``pins``, ``pin_order``, ``outline``,
+                                and no cell added, removed, moved or resized
 =============================== ==================================================
 
 Here ``logic`` allows only sizes, buffers, inverter pairs, cloned gates and
@@ -685,3 +689,39 @@ swaps of like pins, so a repair that inserts buffers or resizes cells passes it,
 and ``placement`` fails if any cell of the start has moved or gone. A functional
 patch changes the netlist by design, so its correctness rests on the equivalence
 check against the patched RTL and on the benches run on the patched copy.
+
+Revision 0x02
+~~~~~~~~~~~~~
+
+The first metal-only change adds ``CONTROL[3]``, a write protection of the
+routing table, and raises the revision to 0x02, so ``ID`` reads 0x52545202.
+While the bit is set, a write or read-modify-write into the table is refused
+with status 10 at the header check (interface document, Table write
+protection). The check is judged once per command, not at the table's write
+enable, so the scrubber keeps writing corrected words back and no part of an
+unverified write can land.
+
+The RTL change is ``eco/rtl.patch`` (``cfg_regs``, ``rmap_target`` and the wire
+between them in ``spw_router``), and the bench change is ``eco/bench.patch``.
+``flow/spw_router_rev2.mk`` applies both to a copy, synthesizes that copy with
+the base's settings for the equivalence check, and runs
+``flow/spw_router_rev2/eco.tcl`` on release 1.5's routed database. The change in
+gates is ``flow/spw_router_rev2/patch.v``, written against nets of the frozen
+netlist and mapped onto the spare kinds by ``patch_map.tcl``:
+
+- ``CONTROL[3]`` is the free ``clk_cfg`` spare flop nearest the ``CONTROL``
+  flops, with a ``mux2`` on the decoded write enable of ``CONTROL[2:0]`` and
+  ``bus_wdata[3]``, and its reset moved to a leaf of their reset tree;
+- its read-back is OR-ed into the next state of ``reg_rdata[3]``, which the
+  read decode of ``CONTROL`` selects;
+- in the RMAP target, the bit, address bit 17 and the write or verify bit of
+  the instruction are OR-ed into one input of the zero check of the extended
+  address, whose failure already gives status 10 after every earlier check. A
+  command that passes those checks lies wholly in one region, and only the
+  table's addresses have bit 17 set, so the result equals the patched RTL,
+  which the equivalence check proves;
+- revision bits 0 and 1 move to the other cell of their pair.
+
+The change's sign-off configuration, ``signoff/spw_router_rev2.toml``, holds the
+same limits as the chip and adds the ``[frozen]`` table above.
+

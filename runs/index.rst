@@ -327,6 +327,15 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS passes
      - same die; balancing 995 cells; power 100.99 mW; flat clk_scan skew 0.609 (slow); 64,738 cells and 687 spares
+   * - release-1.6-eco
+     - fd528d6 (on the build of release-1.5)
+     - revision 0x02 by ECO on release 1.5's routed database, stream and sign-off; SIGNOFF OPEN on the top-layer row alone; ``frozen`` 7 of 7, goals met (no cell added, removed, moved or resized); every own check of the change passes
+     - sign-off +0.023 (slow), +0.315 (fast); flat clk_core +0.074, clk_cfg +0.451 (slow)
+     - 0
+     - sign-off +0.048 func, +0.046 shift (fast); flat +0.048 func, +0.046 shift (fast), held at 0
+     - 0
+     - clean: DRC 3 of 3, LVS passes, 0 router violations
+     - same cells and places; 3,109 um of new wire on 31 nets, 74 nets differ; masks Metal1 to Metal5 and Via1 to Via4 change; power 100.99 mW
 
 Records:
 
@@ -392,3 +401,6 @@ Records:
 * ``release-1.5.rst``: release 1.5, ``make signoff`` and ``make release`` from a
   clean clone of its commit, with spares, revision cells and every own
   check passing.
+* ``release-1.6-eco.rst``: revision 0x02 (``CONTROL[3]``, ``ID`` 0x52545202) made
+  in metal on release 1.5's database, its six trials, the masks that change,
+  the timing moves and its sign-off.

@@ -656,3 +656,33 @@ The proofs cover the RTL of each unit and not the netlists.
 mode, the port rule of ``timeout_age_ignored`` was read and not proved, and
 so was the rule on ``sw_rx_ready`` of ``rx_shown_valid_never_reset``, which
 follows from ``sw_input`` and the wiring of ``spw_router``.
+
+Revision 0x02
+-------------
+
+``signoff run signoff/spw_router_rev2.toml --only coverage,mutants`` drew the
+chip's mutants on the patched copy (run release-1.6-eco): 30 of 30 and 16 of
+20, with the same four survivors as the base. Each is answered again on the
+patched copy. ``make prove-mutants-rev2`` runs the proofs with
+``PROVE_RTL=build/spw_router_rev2/src``, where the miter of
+``tbl_ack_q_never_reset`` drives the new ``cfg_table_protect`` of both copies
+from one free input (``read_slang`` now fails on an input left open).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Answer on the patched copy
+   * - ``u_rmap_target.tbl_ack_q`` never reset
+     - ``tbl_ack_q_never_reset`` proved, 23 s (``rmap_target.v`` is patched)
+   * - ``u_port2.rx_shown_valid`` never reset
+     - ``rx_shown_valid_never_reset`` proved, 1 s (file unchanged)
+   * - ``blocked_age == 3'd4`` stuck at 1
+     - ``timeout_age_ignored`` proved in both tasks (file unchanged)
+   * - ``u_rmap_port0.u_sync_cfg.stage1`` stuck at 1
+     - caught by ``make bench-units`` (files unchanged)
+
+Seen to fail: a mutant patch that also drops the reset of
+``evt_header_crc`` gives FAIL in 2 s, and one that ignores
+``cfg_table_protect`` in the mutant copy is undecided at depth 3 (counted as
+a failure) and fails at step 18 of a bounded check of depth 30.

@@ -28,3 +28,18 @@ spw_router,setup_slack_ns,0.022831
 spw_router,synth_cells,15586
 spw_router,timed_endpoints,15633
 spw_router,wire_length_um,1.72873e+06
+spw_router_rev2,bench_link_cycles_per_char,10
+spw_router_rev2,cell_area_um2,391916
+spw_router_rev2,core_area_um2,5.0856e+06
+spw_router_rev2,die_area_um2,8.88925e+06
+spw_router_rev2,excepted_endpoints,132
+spw_router_rev2,exceptions,19
+spw_router_rev2,hold_slack_ns,0.046328
+spw_router_rev2,max_delays_ns,7.518
+spw_router_rev2,multicycles,0
+spw_router_rev2,period_ns,7.518
+spw_router_rev2,power_mw,100.992
+spw_router_rev2,setup_slack_ns,0.022898
+spw_router_rev2,synth_cells,15474
+spw_router_rev2,timed_endpoints,15636
+spw_router_rev2,wire_length_um,1.73062e+06

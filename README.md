@@ -16,6 +16,14 @@ configuration clocks are divided from it by 2 and 4.
 
 ## Status
 
+Release 1.6 is not yet made. It is revision 0x02 of release 1.5, a
+metal-only change on release 1.5's masks (base commit 489d145): `CONTROL[3]`
+write-protects the routing table, and `ID` reads 0x52545202. Only Metal1 to
+Metal5 and Via1 to Via4 change; every base layer, the seal ring, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are unchanged. Its first build is run
+release-1.6-eco (section Revision 0x02 below). The content build of the
+release commit and a clean clone of it have not run yet.
+
 Release 1.5 (commit 489d145) is the latest release. Its record is
 `runs/release-1.5.rst`, and the build that gave its sign-off figures is in
 `runs/release-1.5-content.rst`. A clean clone of the release commit, with
@@ -67,12 +75,41 @@ are listed in `runs/index.rst`. Every figure is from the run named in its row.
 | power on the workload, typical | \- | 100.99 mW (103.12 in release 1.4, 2.1% less: the top clock draws 2.29 mW less with 579 fewer balancing cells): top clock 22.80 (25.09), pads 15.88, macros 51.91 mW; partition 12.63 mW (12.59) | release-1.5 |
 | scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,702 in the chip's six | release-1.5 |
 
+## Revision 0x02
+
+Revision 0x02 is release 1.5 with a metal-only change: `CONTROL[3]` refuses
+writes and read-modify-writes into the routing table with status 10, and
+`ID` reads 0x52545202 (interface document, Table write protection). The RTL
+and bench change are patches in `eco/`. `make -f flow/spw_router_rev2.mk
+rev2` applies them to a copy, and `flow/spw_router_rev2/eco.tcl` joins the
+change to release 1.5's spare cells on its routed database (integration
+notes, Revision 0x02 in metal). Its sign-off configuration is
+`signoff/spw_router_rev2.toml`. Figures from run release-1.6-eco, against
+run release-1.5:
+
+| Target | Limit | Revision 0x02 | Release 1.5 |
+| --- | --- | --- | --- |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN, with only the top-layer row open (`tool:`) | SIGNOFF OPEN, the same row |
+| cells added, removed, moved, resized | 0 | 0, 0, 0 and 0 (goals met) | \- |
+| frozen base layers, placement, clock tree, pins, outline | unchanged | `frozen` 7 of 7 | \- |
+| masks that change | Metal1 to Metal5 at most | Metal1 to Metal5, Via1 to Via4; every base layer, the seal ring, TopVia1, TopMetal1, TopVia2 and TopMetal2 unchanged | \- |
+| setup, sign-off | 0 ns | +0.023 ns slow (the same reset recovery path into `u_pktmem.dout[28]`; +0.074 on data paths), +0.864 typical, +0.315 fast | +0.023 ns slow, +0.864 typical, +0.315 fast |
+| hold, sign-off | 0 ns | +0.048 ns fast in func, +0.046 in shift | +0.049 ns fast in func, +0.050 in shift |
+| flat hold at fast, outside a partition's own clocks | 0 ns for the change (0.03 ns reserve for the base) | +0.048 ns in func, +0.046 ns in shift: 0.002 and 0.004 ns of the reserve used | +0.050 ns in both modes |
+| flat skew and insertion | 0.7 ns and 6.0 ns | every figure passes; no clock sink moves by more than 0.009 ns | \- |
+| power on the workload, typical | within 2% of 100.99 mW | 100.99 mW (+0.0004 mW) | 100.99 mW |
+| static IR drop | 2.0% chip, 3% in all | 0.691% in sign-off; `check_ir.sh` 0.976% at the chip, 1.173% across the levels | 0.691%, 0.976% and 1.173% |
+| coverage of `cfg_regs` and `rmap_target` | 90% | lines 100% and 98.2%, branches 100% and 95.0% | \- |
+| mutants | 26 of 30, 14 of 20 | 30 and 16; the four survivors proved or caught on the patched copy | 30 and 16 |
+
 ## What is closed and what is open
 
 The RTL changed last at commit 4665ea4, which takes the ID's low byte from
 metal-programmable revision cells (reason in that commit's message and in
-`runs/spares-trial.rst`). A later RTL change needs a reason (a report, a
-review or a failing test), given in its commit message and in `runs/`.
+`runs/spares-trial.rst`). Since release 1.5, `rtl/` and `constraints/` are
+frozen and locked, and a change is a patch in `eco/` made in metal, as
+revision 0x02 is (commit e033b60). A later change needs a reason (a report,
+a review or a failing test), given in its commit message and in `runs/`.
 
 Closed:
 
@@ -110,12 +147,31 @@ Closed:
   slow and 0.089 ns at fast; balancing target 4.101 ns with 995 cells
   (release-1.5)
 
+- revision 0x02's function: the RTL and bench patches in `eco/`, the model
+  at revision 2, fourteen named bench checks that fail on the base RTL,
+  coverage of `cfg_regs` and `rmap_target` at 100% and 98.2% of lines, and
+  every mutant survivor proved or caught on the patched copy (`make
+  prove-mutants-rev2`, `make bench-units`)
+- revision 0x02 in metal on release 1.5's database: eleven spare gates and
+  one spare flop, no cell added, removed, moved or resized, `frozen`,
+  `equiv`, `rtl`, `antenna` and the bench passing, every base layer and the
+  top metals unchanged, and every own check passing with flat hold held at
+  0 ns (release-1.6-eco)
+
 Open:
 
-- The routing top-layer row stays `tool:`, so the chip is SIGNOFF OPEN and
-  not signed off. The chip's 33 ports are seen on TopMetal2 at y = 98 um,
+- Release 1.6 is not yet made: the content build of its release commit and
+  a clean clone of that commit are still to run.
+- The routing top-layer row stays `tool:` at the chip and for revision 0x02,
+  so both are SIGNOFF OPEN and not signed off. The chip's 33 ports are seen on TopMetal2 at y = 98 um,
   the kit's bond-pad pins, and `scripts/check_top_layer.tcl` stands in
   (signoff 1.6d, tried again on release-1.5).
+- Revision 0x02 changes Metal5 and Via4 too (30.8 um2 and 0.5 um2 on four
+  nets), since the detailed router used Metal5 for one new net and three
+  neighbours although the global route gave it no capacity. Holding every
+  other net fixed left eight Metal2 shorts at the spare pins
+  (`runs/release-1.6-eco.rst`). The router also redraws the pin stubs of 23
+  clock nets, which moves no clock sink by more than 9 ps.
 - Chip sign-off setup at slow is +0.023 ns, on the reset tree's recovery
   path into `u_pktmem.dout[28]` (+0.065 ns on a data path in release 1.4);
   the worst data path has +0.072 ns.
@@ -137,11 +193,12 @@ make ci
 ```
 
 `.ci/run` installs what it needs and calls it. `make ci` runs the benches,
-coverage and mutants of both levels (`signoff run --only`), the unit bench of
-`rmap_port0`, the mutant proofs, the model's checks and cases, the four-state
-reset check, and both flows to placement with their floorplan checks and
-`signoff run --early`. It ends with
-`ci: 9 passed, 0 failed`.
+coverage and mutants of both levels (`signoff run --only`), the bench of
+revision 0x02 on its patched copy (`--only lock,design,bench`), the unit
+bench of `rmap_port0`, the mutant proofs on the base and on the patched copy,
+the model's checks and cases, the four-state reset check, and both flows to
+placement with their floorplan checks and `signoff run --early`. It ends with
+`ci: 11 passed, 0 failed`.
 
 | Other target | What it does |
 | --- | --- |
@@ -151,8 +208,10 @@ reset check, and both flows to placement with their floorplan checks and
 | `make views` | both levels, then the hand-off views |
 | `make scan-shift` | a shift through every chain of both levels |
 | `make own-checks` | placed cells, top metals, IR drop and flat timing |
-| `make signoff` | `make views`, flow checks, scan shift, reset check, both sign-offs and `make own-checks` |
-| `make release` | `signoff run --release` on both levels, under `build/release/` |
+| `make -f flow/spw_router_rev2.mk rev2` | revision 0x02 from the chip's routed database: patched copy, its synthesis, the ECO and the stream |
+| `make -f flow/spw_router_rev2.mk rev2-own-checks` | scan shift, reset check, flat timing (hold held at 0 ns), top metals and IR drop of revision 0x02 |
+| `make signoff` | `make views`, flow checks, revision 0x02 with its views, scan shift, reset check, the three sign-offs, `make own-checks` and the change's own checks |
+| `make release` | `signoff run --release` on both levels and on revision 0x02, under `build/release/` |
 
 ## Making a release
 
@@ -161,7 +220,7 @@ The sign-off's record check compares a run's main figures with
 build. The release's content is therefore built first, from a clean clone
 with an empty build (`make views`, then `make signoff`). `signoff run
 signoff/NAME.toml --record` on that build renews `runs/signoff.csv` for each
-level, and the renewed file goes into the release commit, which changes
+level and for revision 0x02, and the renewed file goes into the release commit, which changes
 nothing that the flow reads. A clean clone of the release commit then runs
 `make signoff` and, beside it, `make release`, and its verdicts stand with no
 step between. The flow runs with pinned thread counts, so the second build
@@ -195,6 +254,7 @@ SymbiYosys, and the models in rumur (Murphi) and Python 3.
 | `flow` | flow settings and the project's hooks |
 | `signoff` | sign-off configurations, locked limits, pending items |
 | `scripts` | own checks, hand-off views, pad table |
+| `eco` | the RTL and bench change of revision 0x02, as patches |
 | `formal/mutants` | mutant patches and equivalence proofs |
 | `doc` | design plan, interface, design review, integration notes |
 | `runs` | run table and records |
