@@ -293,7 +293,8 @@ for number in (126, 134):
 # left, 0.6 um clear of them, cut into cells of the same pitch and kept where
 # 1 um of width remains; 3 um squares and cells on Metal4 and Metal5. The
 # 0.43 um keep-out and the 0.45 um between cells cover rules MFil.b and
-# MFil.c (0.42 um).
+# MFil.c (0.42 um). The code repeats seal_fill.py's, which belongs to the
+# frozen base and so is not changed to share it.
 edge_seal = pya.Region(top.begin_shapes_rec(layer(39, 0)))
 seal_inside = edge_seal.holes()
 if seal_inside.is_empty():
