@@ -222,8 +222,8 @@ with an empty build (`make views`, then `make signoff`). `signoff run
 signoff/NAME.toml --record` on that build renews `runs/signoff.csv` for each
 level and for revision 0x02, and the renewed file goes into the release commit, which changes
 nothing that the flow reads. A clean clone of the release commit then runs
-`make signoff` and, beside it, `make release`, and its verdicts stand with no
-step between. The flow runs with pinned thread counts, so the second build
+`make signoff` and, beside it, `make release` once revision 0x02's views are
+written, and its verdicts stand with no step between. The flow runs with pinned thread counts, so the second build
 repeats the first.
 
 ## Hand-off views
