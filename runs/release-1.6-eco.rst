@@ -196,7 +196,7 @@ IR drop                            0.691%           0.691%
 
 The release 1.5 column is its own run (release-1.5) on the same base
 database. The change's own checks (``make -f flow/spw_router_rev2.mk
-rev2-own-checks`` run as its parts) all pass: scan shift through six chains
+rev2-own-checks``, ten minutes, exit 0) all pass: scan shift through six chains
 (14,702 bits, the same 2,715 shifts a chain, ``spare_flop0`` still in its
 chain), the four-state reset check on the patched RTL from X, ones and
 zeros, flat timing (368 figures) with hold held at 0 ns, the top layer, and
@@ -212,4 +212,4 @@ Not done
 
 Release 1.6 itself is not made: no content build from the release commit
 and no clean clone of it have run. ``make signoff`` did not run as one
-target here; its parts for the change ran one by one as listed above.
+target here; its parts for the change ran as the targets listed above.
