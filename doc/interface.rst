@@ -260,7 +260,9 @@ A packet whose protocol identifier is not 1 is discarded without reply and
 counted as a failed command. Header checks give codes in the order 2, 12, 3,
 11, 9, 10. In the data, 7 is given before 5, 5 before 4 and 4 before 6. A read
 with characters after its header CRC gets code 6, or code 7 if it ends with EEP.
-A failed read or read-modify-write is answered with data length 0 and no data.
+A failed read or read-modify-write is answered with data length 0, and its
+reply ends after the header CRC. A read of length 0 that succeeds carries the
+data CRC of no data (0x00).
 A read that meets an uncorrectable packet-memory word ends its reply with EEP.
 
 Status codes in replies:

@@ -734,21 +734,15 @@ Revision 0x03 repairs two faults of the switch and is a new layout from
 running total of each kind of ``clk_core`` event and a multi-bit adder behind
 it in ``clk_cfg``, about a hundred flops, and the top has seven spare flops.
 
-A reply whose route leads back to port 0 used to fill the reply and command
-FIFOs of ``rmap_port0`` and wait there for good, since the RMAP target takes
-no command while it sends a reply. The switch input of port 0 now takes path
-address 0, and a table entry naming port 0, as unusable, so such a packet is
-spilled at routing and counted in ``SPILLED[31:16]``.
+The switch input of port 0 takes path address 0, and a table entry naming
+port 0, as unusable routes, so such a packet is spilled at routing and
+counted in ``SPILLED[31:16]``.
 
-The switch used to OR the spill events of its five inputs and five outputs
-into one flop a kind, and the top stretched each ``clk_core`` event to four
-cycles for ``cfg_regs``, which counted rising edges. Events that came
-together were counted once. Each kind of event from the switch, the packet
-memory and the routing table now adds to a 6-bit running total in
-``clk_core`` (``event_total``), which only the pad reset clears. ``cfg_regs``
-samples it once a ``clk_cfg`` cycle, a path timed as synchronous in one
-``clk_core`` period, and adds the growth since the last sample
-(``cfg_total_counter``). Ten sources over four ``clk_core`` cycles give at
+Each kind of ``clk_core`` event from the switch, the packet memory and the
+routing table adds to a 6-bit running total (``event_total``), which only the
+pad reset clears. ``cfg_regs`` samples it once a ``clk_cfg`` cycle, a path
+timed as synchronous in one ``clk_core`` period, and adds its growth since
+the last sample (``cfg_total_counter``). Ten sources over four ``clk_core`` cycles give at
 most 40 events between two samples, within the total's 64 values. A
 ``clk_cfg`` reset loads the total before counting again, so nothing is counted
 twice.

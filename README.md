@@ -17,9 +17,11 @@ configuration clocks are divided from it by 2 and 4.
 ## Status
 
 Revision 0x03 (commits 80d9eed to 90f5c8f, run revision-0x03) is the newest
-layout, laid out again at both levels from `rtl/`. It repairs two faults of
-the switch: a reply whose route leads back to port 0 used to stop the RMAP
-target for good, and spills that came together were counted once. It also
+layout, laid out again at both levels from `rtl/`. Port 0's switch input
+takes path address 0 and a table entry naming port 0 as unusable routes, and
+spills such a packet, counted in `SPILLED[31:16]`. Each kind of `clk_core`
+event adds to a running total, and `cfg_regs` adds its growth once a
+`clk_cfg` cycle. It also
 carries revision 0x02's table write protection (`CONTROL[3]`), and `ID`
 reads 0x52545203. The partition is SIGNOFF PASS. The chip is SIGNOFF OPEN
 with only the routing top-layer row open (`tool:`), so it is not signed off.
