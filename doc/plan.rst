@@ -431,9 +431,12 @@ channels and edge strips                        276,000      pad logic
 The north band holds the eight packet-memory banks in two rows of facing
 pairs. Each pair faces a 100.8 um logic channel for its input muxes and
 ``DOUT`` flops, and east of them stands the staging SRAM, turned R270 with its
-pins towards ``rmap_target``. The centre column holds the switch, the routing
-table at its head and the register file. Clock root, dividers, reset and test
-control are by the south pads, and each ``rx_clk_rec`` is by its port's pads.
+pins towards ``rmap_target``. The centre column holds the switch, the
+register file and, at its foot, the routing table, flipped so that its pins
+face up. The column's head stays open over its full width, since every wire
+between the band and the switch enters the column there. Clock root,
+dividers, reset and test control are by the south pads, and each
+``rx_clk_rec`` is by its port's pads.
 Every space around a partition, to a core edge, to another partition or to the
 north band, is within 50 um.
 

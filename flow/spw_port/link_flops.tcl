@@ -97,7 +97,13 @@ proc fanin_flops {iterm depth} {
       }
     }
   }
-  return [lsort -unique $found]
+  # One entry a flop, in the order of the instance names: the handles'
+  # own names follow memory addresses, which differ from run to run.
+  set by_name {}
+  foreach inst $found {
+    dict set by_name [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 proc distance {first second} {

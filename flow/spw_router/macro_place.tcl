@@ -5,7 +5,8 @@
 # them holds the pair's input muxes and DOUT flops. The staging SRAM stands
 # turned (R270) near the kept corner with its pins facing west, towards
 # rmap_target, which is placed between it and the banks. The routing table
-# heads the centre column with its pins facing the switch below it.
+# stands at the foot of the centre column with its pins facing up, towards
+# the switch.
 
 source $::env(CHIP_DIR)/regions.tcl
 
@@ -74,11 +75,20 @@ set staging_y [snap_down [expr {$core_y1 - $bank_width}] 0.42]
 # channel along the kept corner, where global routing overflows.
 place_fixed $staging $staging_x $staging_y R270
 
-# Routing table, centred at the head of the centre column
+# Routing table, at the foot of the centre column
+# Every wire between the north band and the switch enters the column at its
+# head, which stays open over the column's full width: a table across it
+# leaves two channels of 48.8 um, too few tracks for the nets that cross
+# there, and the global router then takes nets round a partition. The table
+# stands 20 um above the partitions' south edges, flipped (MX) so that its
+# pins face up, towards the switch. The strip above u_port3 is too narrow
+# for its 106 pins, and the detailed placement optimizer takes a turned
+# macro's outline unturned.
 set table_width [expr {[[[$block findInst $table] getMaster] getWidth] / double($dbu)}]
 set table_x [snap_down [expr {($centre_x0 + $centre_x1 - $table_width) / 2.0}] 0.48]
-set table_y [snap_down [expr {$corner_y0 - 20.0 - $bank_height}] 0.42]
-place_fixed $table $table_x $table_y R0
+lassign [dict get $partitions u_port2] - foot_y
+set table_y [expr {ceil(($foot_y + 20.0) / 0.42 - 1e-6) * 0.42}]
+place_fixed $table $table_x $table_y MX
 
 # Legality
 set grid [[ord::get_db_tech] getManufacturingGrid]
