@@ -649,9 +649,23 @@ finding below has its run.
        memory addresses, so two builds of one commit can take different
        flops and part at global placement.
      - high
-     - Sort the candidates by instance name (not yet done: the layouts of
-       revision 0x03 were built with the script as it is, and a trial to
-       global placement with the names sorted took ``u_tx.bit_enable`` for
-       ``spw_dout``, so the fix changes the partition's layout).
+     - The candidates are taken in the order of their instance names, which
+       takes ``u_tx.bit_enable`` for ``spw_dout``.
      - Run release-1.6-clone against run revision-0x03: equal synthesis,
-       different successor, different partition and chip (open)
+       different successor, different partition and chip; run
+       revision-0x03-clean: PENDING
+   * - R47
+     - The routing table stood across the head of the centre column and left
+       two channels of 48.8 um, where every wire between the north band and
+       the switch crossed (about 180 nets at y = 1,750 um). The global router
+       took three clock and three signal nets whose ends lay in one channel
+       round ``u_port3`` or ``u_port1``, and one of them, 3.5 mm for 200 um,
+       set the chip's clock balancing target (4.795 ns at slow), so
+       ``clk_scan`` missed its insertion and its hold in shift.
+     - high
+     - The table stands at the foot of the column, flipped so that its pins
+       face up, and ``scripts/check_detours.tcl`` fails any net of the top
+       that runs along a partition's side that its pins do not reach.
+     - ``check_detours.tcl`` misses 6 nets on run revision-0x03's database;
+       trials to global routing (commit 7ed9411); run revision-0x03-clean:
+       PENDING

@@ -134,6 +134,76 @@ foreach clock {clk_core clk_link clk_cfg} {
 if {$partition_buffers != 12} {
   error "post_cts: expected 12 partition clock pins, buffered $partition_buffers"
 }
+
+# Partition clock pins on a far leaf
+# The tree builder clusters a partition pin with whatever sinks its region
+# holds, and in one build it hung u_port1's clk_core pin on a leaf in the
+# north band, 930 um from the pin, which took 4.4 mm of wire there and back.
+# The stage after routing pads the other branches up to such a pin at the
+# slow corner, but wire and cells scale apart between corners, and at fast
+# the pin came 0.18 ns after the partition's other two clock pins. A pin
+# buffer whose driver stands more than 700 um away, about a partition's
+# height, takes its input from the buffer of its own tree path that stands
+# nearest it, if that one drives fewer than eight loads; the padding after
+# routing then sets its arrival.
+proc tree_path_drivers {iterm} {
+  set drivers {}
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set master [[$driver getInst] getMaster]
+    if {![regexp {^sg13g2_buf_} [$master getName]]} {
+      break
+    }
+    lappend drivers $driver
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return $drivers
+}
+proc manhattan {first second} {
+  lassign [[$first getInst] getLocation] x1 y1
+  lassign [[$second getInst] getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+set retapped 0
+foreach port {1 2 3 4} {
+  foreach clock {clk_core clk_link clk_cfg} {
+    set pin [[$block findInst u_port$port] findITerm $clock]
+    set output [[$pin getNet] getFirstOutput]
+    set buffer [$output getInst]
+    set input [$buffer findITerm A]
+    set drivers [tree_path_drivers $input]
+    if {![llength $drivers]} {
+      continue
+    }
+    set leaf [lindex $drivers 0]
+    if {[manhattan $leaf $output] <= 700 * $dbu} {
+      continue
+    }
+    set nearest $leaf
+    foreach driver [lrange $drivers 1 end] {
+      if {[manhattan $driver $output] < [manhattan $nearest $output] && [llength [[$driver getNet] getITerms]] < 9} {
+        set nearest $driver
+      }
+    }
+    if {$nearest eq $leaf} {
+      continue
+    }
+    $input disconnect
+    $input connect [$nearest getNet]
+    incr retapped
+    puts [format "post_cts: u_port%d/%s taken from %s at %.0f um to %s at %.0f um" $port $clock \
+      [[$leaf getInst] getName] [expr {[manhattan $leaf $output] / double($dbu)}] \
+      [[$nearest getInst] getName] [expr {[manhattan $nearest $output] / double($dbu)}]]
+  }
+}
+puts "post_cts: $retapped partition clock pins moved off a far leaf"
 estimate_parasitics -placement
 
 set insertion [level_insertion [partition_insertion $::env(PARTITION_VIEWS)/spw_port_slow.lib]]
