@@ -653,7 +653,9 @@ finding below has its run.
        takes ``u_tx.bit_enable`` for ``spw_dout``.
      - Run release-1.6-clone against run revision-0x03: equal synthesis,
        different successor, different partition and chip; run
-       revision-0x03-clean: PENDING
+       revision-0x03-clean takes ``u_tx.bit_enable`` and repeats run
+       release-1.6-clone's partition setup (+0.459 ns), hold (+0.106 ns) and
+       cell area (296,934 um2) (closed)
    * - R47
      - The routing table stood across the head of the centre column and left
        two channels of 48.8 um, where every wire between the north band and
@@ -665,7 +667,12 @@ finding below has its run.
      - high
      - The table stands at the foot of the column, flipped so that its pins
        face up, and ``scripts/check_detours.tcl`` fails any net of the top
-       that runs along a partition's side that its pins do not reach.
-     - ``check_detours.tcl`` misses 6 nets on run revision-0x03's database;
-       trials to global routing (commit 7ed9411); run revision-0x03-clean:
-       PENDING
+       that runs along a partition's side that its pins do not reach. The
+       tree stage moves a partition clock pin off a leaf more than 700 um
+       away, which the tree builder had set in the north band for
+       ``u_port1``'s ``clk_core``.
+     - ``check_detours.tcl`` misses 6 nets on run revision-0x03's database
+       and none on run revision-0x03-clean, whose balancing target is 3.979
+       ns at slow and whose flat timing passes 368 of 368 figures
+       (``clk_scan`` insertion 5.170 ns, hold +0.265 ns at slow and +0.011
+       ns at fast) (closed)

@@ -354,6 +354,15 @@ not measure it.
      - \-
      - clean: DRC 3 of 3, LVS passes
      - balancing target 4.795 ns at slow, 1,115 cells; power 102.53 mW; 65,100 cells and 687 spares; Dout-Sout 0.725 ns at most
+   * - revision-0x03-clean
+     - 217e697 (clean clone, empty build)
+     - routing table at the column's foot, a partition clock pin moved off a far leaf; ``make signoff`` and ``make release``: partition SIGNOFF PASS, chip SIGNOFF FAIL on ``record`` against run revision-0x03's figures with the top-layer row open; ``--record`` on the same build renewed ``runs/signoff.csv``; flat timing 368 of 368; no net round a partition. The first clone, of 7ed9411, stopped at the clock stage (u_port1's pins 0.214 ns apart at fast)
+     - sign-off +0.099 (slow), +0.317 (fast); flat clk_core +0.099, clk_link +0.926, clk_cfg +1.061 (slow)
+     - 0
+     - sign-off +0.063 func, +0.042 shift (fast); flat +0.063 func (fast), reserve met; clk_scan +0.265 (slow), +0.011 (fast)
+     - 0
+     - clean: DRC 3 of 3, LVS passes
+     - balancing target 3.979 ns at slow, 721 cells; clk_scan insertion 5.170 ns; power 101.44 mW; 65,058 cells and 687 spares; cell area 401,632 um2
 
 Records:
 
@@ -427,3 +436,6 @@ Records:
 * ``revision-0x03.rst``: revision 0x03 laid out again from ``rtl/``, the two
   faults of the switch and their bench checks, the long-wire detours that
   the ECO stage now removes, its sign-off and the flat ``clk_scan`` misses.
+* ``revision-0x03-clean.rst``: the cause of those misses, the floorplan
+  trials to global routing, the first clean clone that stopped at the clock
+  stage, and the clean build of 217e697 with its sign-off and own checks.

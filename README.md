@@ -12,22 +12,25 @@ configuration clocks are divided from it by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-*The routed chip of run revision-0x03, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
+*The routed chip of run revision-0x03-clean, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
 
 ## Status
 
-Revision 0x03 (commits 80d9eed to 90f5c8f, run revision-0x03) is the newest
-layout, laid out again at both levels from `rtl/`. Port 0's switch input
-takes path address 0 and a table entry naming port 0 as unusable routes, and
-spills such a packet, counted in `SPILLED[31:16]`. Each kind of `clk_core`
-event adds to a running total, and `cfg_regs` adds its growth once a
-`clk_cfg` cycle. It also
+Revision 0x03 is the newest layout, from `rtl/` as of commit 80d9eed, built
+at both levels by a clean clone of commit 217e697 (run
+revision-0x03-clean). Port 0's switch input takes path address 0 and a
+table entry naming port 0 as unusable routes, and spills such a packet,
+counted in `SPILLED[31:16]`. Each kind of `clk_core` event adds to a running
+total, and `cfg_regs` adds its growth once a `clk_cfg` cycle. It also
 carries revision 0x02's table write protection (`CONTROL[3]`), and `ID`
-reads 0x52545203. The partition is SIGNOFF PASS. The chip is SIGNOFF OPEN
-with only the routing top-layer row open (`tool:`), so it is not signed off.
-Flat timing misses five figures of `clk_scan` in shift (section What is
-closed and what is open). Revision 0x03 is not a release: no clean clone of
-its commit has run.
+reads 0x52545203. In that clone's `make signoff` the partition is SIGNOFF
+PASS. The chip is SIGNOFF FAIL on `record` alone besides the open routing
+top-layer row (`tool:`): `runs/signoff.csv` held the figures of the earlier
+layout of run revision-0x03, from which this one moves the cell area by
+-2.7%, the wire length by -5.8% and the excepted endpoints from 150 to 162.
+The file now holds this build's figures (`--record` on the same build).
+Every own check passes, flat timing with 368 figures. Revision 0x03 is not
+a release.
 
 Release 1.6 is not made. It was to be revision 0x02, a metal-only change on
 release 1.5's masks, and release 1.5's routed database went with the machine
@@ -47,26 +50,26 @@ are listed in `runs/index.rst`. Every figure is from the run named in its row.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| setup | 0 ns | sign-off +0.105 ns slow, +0.867 typical, +0.317 fast in func, +12.14, +10.87 and +10.17 ns in shift; partition +0.473 ns. Flat at slow +0.157 (clk_core), +0.052 (clk_link), +0.187 (clk_cfg) | revision-0x03 |
-| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.108 ns slow, +0.051 ns fast in func, +0.049 ns slow and +0.051 ns fast in shift; partition +0.084 ns. Flat at fast +0.051 (clk_core, reserve met), +0.078 (clk_cfg), +0.101 (clk_link); **missed in shift: -0.096 ns at slow and -0.009 ns at fast**, on `spw_din` into the partitions' receive flops | revision-0x03 |
-| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.52 ns at least, hold +0.300 ns at least (fast) | revision-0x03 |
-| `Din` lead at the partition pins, flat | 1.0 ns | at least 1.16 ns (fast) | revision-0x03 |
-| clock insertion from the pad, flat, slow | 6.0 ns | 4.68 (clk_core), 4.60 (clk_link), 4.57 (clk_cfg), 5.62 at most (rx_clk); **clk_scan 6.095 ns, missed** | revision-0x03 |
-| skew within a domain and at crossings, flat | 0.7 ns | slow 0.416 (clk_core), 0.409 (clk_link), 0.276 (clk_cfg), crossings 0.263 and 0.210, clk_scan 0.640. Typical 0.357 and clk_scan 0.549, fast 0.425 and clk_scan 0.593 | revision-0x03 |
-| Dout-Sout skew at the pads, flat | 1.0 ns | 0.725 ns at most (slow, rise against fall, port 3), each pair judged late against early with the derates, both ways | revision-0x03 |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.706% in sign-off, partition 0.080%. `check_ir.sh` 0.992% at the chip, 1.189% across the levels (VDD) | revision-0x03 |
-| DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | revision-0x03 |
-| cells as placed | about 79,000 (specification's estimate) | 65,100 functional cells (11,626 a partition, 18,596 top) and 687 spares apart, 17.6% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | revision-0x03 |
-| SRAMs | 14 | 14 | revision-0x03 |
-| die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | revision-0x03 |
-| utilization | 54% partitions, 52% top regions | partition 54.9%. Chip placed: north band 62.4%, centre column 40.5%, channels 0.7% | revision-0x03 |
+| setup | 0 ns | sign-off +0.099 ns slow, +0.866 typical, +0.317 fast in func, +11.40, +10.44 and +9.90 ns in shift; partition +0.459 ns. Flat at slow +0.099 (clk_core), +0.926 (clk_link), +1.061 (clk_cfg) | revision-0x03-clean |
+| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.150 ns slow, +0.063 ns fast in func, +0.265 ns slow and +0.042 ns fast in shift; partition +0.106 ns. Flat at fast +0.063 (clk_core), +0.101 (clk_cfg), +0.151 (clk_link), clk_scan in shift +0.011 with the reserve met (+0.042 outside the partitions' own clocks); at slow clk_scan +0.265 | revision-0x03-clean |
+| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.69 ns at least (slow), hold +0.284 ns at least (fast) | revision-0x03-clean |
+| `Din` lead at the partition pins, flat | 1.0 ns | at least 1.16 ns (fast) | revision-0x03-clean |
+| clock insertion from the pad, flat, slow | 6.0 ns | 3.79 (clk_core), 3.69 (clk_link), 3.74 (clk_cfg), 5.62 at most (rx_clk), 5.17 (clk_scan) | revision-0x03-clean |
+| skew within a domain and at crossings, flat | 0.7 ns | slow 0.343 (clk_core), 0.233 (clk_link), 0.264 (clk_cfg), crossings 0.200 and 0.154, clk_scan 0.612. Typical 0.370 and clk_scan 0.530, fast 0.384 and clk_scan 0.527 | revision-0x03-clean |
+| Dout-Sout skew at the pads, flat | 1.0 ns | 0.723 ns at most (slow, rise against fall, port 2), each pair judged late against early with the derates, both ways | revision-0x03-clean |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.715% in sign-off, partition 0.084%. `check_ir.sh` 1.000% at the chip, 1.179% across the levels (VDD) | revision-0x03-clean |
+| DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | revision-0x03-clean |
+| cells as placed | about 79,000 (specification's estimate) | 65,058 functional cells (11,621 a partition, 18,574 top) and 687 spares apart, 17.6% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | revision-0x03-clean |
+| SRAMs | 14 | 14 | revision-0x03-clean |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | revision-0x03-clean |
+| utilization | 54% partitions, 52% top regions | partition 54.9%. Chip placed: north band 61.2%, centre column 43.6%, channels 0.8% | revision-0x03-clean |
 | transmit-buffer depth | 128 to 216 | 216 | port-place-216 |
-| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | revision-0x03 |
-| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | revision-0x03 |
-| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.1% and 96.9% | revision-0x03 |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | revision-0x03 |
-| power on the workload, typical | \- | 102.53 mW (100.99 in release 1.5): top clock 24.05 (22.80), pads 15.88, macros 51.91 mW; partition 12.63 mW | revision-0x03 |
-| scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,802 in the chip's six | revision-0x03 |
+| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | revision-0x03-clean |
+| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | revision-0x03-clean |
+| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.1% and 96.9% | revision-0x03-clean |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | revision-0x03-clean |
+| power on the workload, typical | \- | 101.44 mW (102.53 in run revision-0x03): top clock 21.96, pads 15.88, macros 52.91 mW; partition 12.88 mW | revision-0x03-clean |
+| scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,802 in the chip's six | revision-0x03-clean |
 
 ## Revision 0x02
 
@@ -91,21 +94,31 @@ given in its commit message and in `runs/`.
 Closed:
 
 - the specification (design plan, interface document) and the design review,
-  with a test or run for every finding but R42 and R46 (open)
+  with a test or run for every finding but R42 (open)
 - the Murphi and Python models (revision 3), the full RTL and both benches
 - the two faults of the switch: a reply routed back to port 0 is spilled at
   routing and counted, and every `clk_core` event is counted however many
   come in one cycle. Four named checks in `spw_router_tb` fail on revision
   0x02's RTL and pass here, and the check of four timeouts at once now asks
   for exactly 4 (revision-0x03)
-- the partition, SIGNOFF PASS (revision-0x03; in the whole run and with
-  `--release` from a clean clone in release-1.5)
-- the chip's sign-off but the top-layer row, IR drop (revision-0x03)
+- the partition, SIGNOFF PASS in `make signoff` and with `--release` from a
+  clean clone (revision-0x03-clean)
+- the chip's sign-off but the top-layer row and `record`, IR drop
+  (revision-0x03-clean)
+- every figure of flat timing, 368 of 368, `clk_scan` in shift included:
+  insertion 5.170 ns at slow, hold +0.265 ns at slow and +0.011 ns at fast
+  (revision-0x03-clean)
 - the `Dout`-`Sout` skew judged late against early with the derates of the
-  functional constraints, 0.725 ns at most (revision-0x03)
-- flat setup in func at every corner, flat hold in func with the reserve,
-  flat skew in every domain, and insertion in every domain but `clk_scan`
-  (revision-0x03)
+  functional constraints, 0.723 ns at most (revision-0x03-clean)
+- nets of the top routed round a partition: none, by
+  `scripts/check_detours.tcl` (revision-0x03-clean), which misses six on
+  run revision-0x03's database. The routing table stands at the foot of the
+  centre column, so the column's head is open over its full width, and the
+  tree stage moves a partition clock pin off a leaf more than 700 um away
+- the partition's scan successor for the link output flops, which
+  `link_flops.tcl` now takes in the order of instance names, not of memory
+  addresses (design review R46); the partition of run revision-0x03-clean
+  repeats run release-1.6-clone's setup, hold and cell area to the last digit
 - the clock gates: 432 a partition, every enable checked flat in both modes
   and at every corner, scan shift and the four-state reset check passing
   through them
@@ -122,42 +135,25 @@ Closed:
   revision 0x03)
 - spare cells and revision pairs at both levels, with their placement checks
 - long-wire buffer detours on late paths, removed by the chip's ECO stage
-  (revision-0x03)
+  (revision-0x03; none left to remove in revision-0x03-clean)
 - revision 0x02's function and its metal build (release-1.6-eco)
 
 Open:
 
-- Flat timing of revision 0x03 misses five `clk_scan` figures in shift:
-  insertion 6.095 ns at slow (limit 6.0), hold -0.096 ns at slow and -0.009
-  ns at fast on `spw_din` into the partitions' receive flops, and their
-  totals. The chip's balancing target came out at 4.795 ns at slow (4.101 ns
-  in release 1.5), set by the latest sink of the first round: half of
-  `clk_cfg`'s register tree, the `u_rmap_target` side, lies behind
-  `clkbuf_1_1_0_cfg_clk_regs`, whose net to the next tree buffer, 200 um
-  away, extracts at 0.537 pF, most of it on six nodes of about 0.04 pF
-  (0.862 ns at slow). Every tree is padded up to that branch, so `clk_scan`
-  reaches the partitions too late for the Din input delay in shift. The net
-  is routed round by x = 2,642 um, about 3.5 mm of wire, the same detour as
-  the long-wire buffer chains that the ECO stage removed. Its load buffer
-  stands in the 48.8 um channel between the routing table's SRAM and
-  `u_port3`, one of the two channels between the centre column and the north
-  band, and the route goes round the whole of `u_port3` instead. Mending that
-  route before the target is taken is the next step.
-- The layout does not repeat from one build to the next:
-  `flow/spw_port/link_flops.tcl` picks the link output flops' scan successor
-  by the order of database handles (design review R46, run
-  release-1.6-clone). Revision 0x03's partition took the same successor as
-  release 1.5's and equals it in every figure of `runs/signoff.csv`.
+- `runs/signoff.csv` holds the figures of run revision-0x03-clean, renewed
+  by a `--record` run of both levels on that build beside its `make
+  signoff`, which failed the chip's `record` against the earlier layout's
+  figures. No clean clone of the commit that holds them has run `make
+  signoff`, and no second build of the chip has been compared with the
+  first.
 - Release 1.6 is not made (run release-1.6-clone).
-- The routing top-layer row stays `tool:` at the chip, so it is SIGNOFF OPEN
-  and not signed off. The chip's 33 ports are seen on TopMetal2 at y = 98
+- The routing top-layer row stays `tool:` at the chip, so it is not signed
+  off. The chip's 33 ports are seen on TopMetal2 at y = 98
   um, the kit's bond-pad pins, and `scripts/check_top_layer.tcl` stands in
-  (signoff 1.6d, tried again on revision-0x03).
-- The interface document does not say whether a reply without data carries a
-  data CRC, since the clause of ECSS-E-ST-50-52C could not be read here.
-- Power on the workload is 1.5% over release 1.5's, 1.25 mW of it in the
-  top's clock tree, which has 1,115 balancing cells against release 1.5's
-  995.
+  (signoff 1.6d, tried again on revision-0x03-clean).
+- The interface document's sentence on the data CRC of a reply without data
+  follows the design at the chip pins; the read-reply clause of
+  ECSS-E-ST-50-52C was not read here.
 - `scripts/check_chip_floorplan.tcl` judges the placed chip only: on a
   routed database it stops at its wire-layer loop, which calls a method
   that this OpenROAD's database wires lack.
@@ -186,7 +182,7 @@ checks and `signoff run --early`. It ends with `ci: 9 passed, 0 failed`.
 | `make -f flow/spw_router.mk chip-gds` | the chip to GDS with seal ring and fill, through `chip-clock` and `chip-eco` |
 | `make views` | both levels, then the hand-off views |
 | `make scan-shift` | a shift through every chain of both levels |
-| `make own-checks` | placed cells, top metals, IR drop and flat timing |
+| `make own-checks` | placed cells, top metals, nets routed round a partition, IR drop and flat timing |
 | `make signoff` | `make views`, flow checks, scan shift, reset check, both sign-offs and `make own-checks` |
 | `make release` | `signoff run --release` on both levels, under `build/release/` |
 
@@ -205,9 +201,8 @@ level, and the renewed file goes into the release commit, which changes
 nothing that the flow reads. A clean clone of the release commit then runs
 `make signoff` and, beside it, `make release` once the views are written,
 and its verdicts stand with no step between. The flow runs with pinned
-thread counts, but the second build repeats the first only where
-`link_flops.tcl` picks the same scan successor (section What is closed and
-what is open).
+thread counts, and the one choice known to follow memory addresses (design
+review R46) now follows instance names.
 
 ## Hand-off views
 
