@@ -109,7 +109,8 @@ scan-shift:
 # The project's own checks of the finished levels: cells and utilization as
 # placed, static IR drop across the levels, flat timing of the whole
 # hierarchy in both modes, the chip's signals kept below the top metals
-# but at the bond pads, and no net of the top routed round a partition. Each
+# but at the bond pads, no net of the top routed round a partition, and the
+# top-metal spacing and fill rules that the sign-off's deck does not show. Each
 # writes build/own/NAME/summary.txt with a PASS or MISS line per figure, and
 # all run before the target fails.
 own-checks:
@@ -117,6 +118,7 @@ own-checks:
 	openroad -no_init -exit scripts/check_cells.tcl || failed="$$failed cells"; \
 	openroad -no_init -exit scripts/check_top_layer.tcl || failed="$$failed top-layer"; \
 	openroad -no_init -exit scripts/check_detours.tcl || failed="$$failed detours"; \
+	$${PYTHON_EXE:-python3} scripts/check_top_metals.py || failed="$$failed top-metals"; \
 	scripts/check_ir.sh || failed="$$failed ir"; \
 	scripts/flat_timing.sh || failed="$$failed flat-timing"; \
 	if [ -n "$$failed" ]; then echo "make own-checks: failed:$$failed"; exit 1; fi

@@ -557,8 +557,8 @@ and one beside the links on each of the east and west sides.
      - Shapes
    * - chip
      - TopMetal1 and TopMetal2
-     - core ring, 12 um wide with 2 um between the rails, 4.5 um outside the
-       core, joined to the core supply pads
+     - core ring, 12 um wide with 5 um between the rails (rule TM2.bR), 4.5 um
+       outside the core, joined to the core supply pads
    * - chip
      - TopMetal1
      - straps 2.2 um wide at a 25.2 um pitch over the core outside the
@@ -774,7 +774,11 @@ and join the two layers through a macro grid. In the chip this is
 ``define_pdn_grid -macro -cells spw_port`` with
 ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` in
 ``flow/spw_router/pdn.tcl``. The partition's 1.0% of drop is counted from its
-pins, so the host's grid must hold its 2.0% up to the pins.
+pins, so the host's grid must hold its 2.0% up to the pins. The partition's GDS
+has density fill on Metal1 to TopMetal1 and none on TopMetal2, where the
+host's straps cross it: the host fills TopMetal2 over the partition, 3.0 um
+clear of its own TopMetal2 (rule TM2Fil.c), as ``seal_fill.py`` does with the
+kit's TopMetal filler.
 
 Modes and constraints
 ---------------------

@@ -31,6 +31,8 @@ finish: $(PORT_RESULTS)/6_final.gds
 # Stage inputs
 PORT_SETTINGS := $(FLOW_DIR)/common.mk $(PORT_DIR)/config.mk
 PORT_RTL := $(sort $(wildcard $(PROJECT_ROOT)/rtl/port/*.v $(PROJECT_ROOT)/rtl/lib/*.v))
+PORT_PLATFORM_FILL := $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+PORT_FILL_RULES := $(PORT_BUILD)/objects/fill_rules.json
 PORT_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
 synth_INPUTS := $(PORT_SETTINGS) $(PORT_RTL) \
@@ -43,16 +45,16 @@ place_INPUTS := $(PORT_STAMPS)/floorplan.hash $(PORT_SETTINGS) $(FLOW_DIR)/spare
 cts_INPUTS := $(PORT_STAMPS)/place.hash $(PORT_SETTINGS) $(PORT_DIR)/post_cts.tcl $(FLOW_DIR)/clock_fanout.tcl
 grt_INPUTS := $(PORT_STAMPS)/cts.hash $(PORT_SETTINGS) $(PORT_DIR)/fastroute.tcl
 route_INPUTS := $(PORT_STAMPS)/grt.hash $(PORT_SETTINGS)
-finish_INPUTS := $(PORT_STAMPS)/route.hash $(PORT_SETTINGS)
+finish_INPUTS := $(PORT_STAMPS)/route.hash $(PORT_SETTINGS) $(PORT_DIR)/fill_rules.py $(PORT_PLATFORM_FILL)
 
 # Hash stamps
 # Each stage keeps its database in build/spw_port/results/ and runs again
 # only when the content of its inputs changes. Its stamp is rewritten only
 # when the hash of the names and contents of those inputs differs from the
 # one it holds, so a date alone never reruns a stage. Paths are hashed
-# relative to the repository and the PDK, so that a build folder serves any
-# checkout of the same sources.
-stamp_names = $(patsubst $(PDK_ROOT)/%,PDK/%,$(patsubst $(PROJECT_ROOT)/%,%,$(1)))
+# relative to the repository, the PDK and the flow, so that a build folder
+# serves any checkout of the same sources.
+stamp_names = $(patsubst $(FLOW_HOME)/%,FLOW/%,$(patsubst $(PDK_ROOT)/%,PDK/%,$(patsubst $(PROJECT_ROOT)/%,%,$(1))))
 
 $(PORT_STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
@@ -90,8 +92,12 @@ $(PORT_RESULTS)/5_1_grt.odb: $(PORT_STAMPS)/grt.hash | $(PORT_RESULTS)/4_cts.odb
 $(PORT_RESULTS)/5_route.odb: $(PORT_STAMPS)/route.hash | $(PORT_RESULTS)/5_1_grt.odb
 	$(PORT_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Density fill on every layer but TopMetal2, which the chip fills
+# (fill_rules.py)
 $(PORT_RESULTS)/6_final.gds: $(PORT_STAMPS)/finish.hash | $(PORT_RESULTS)/5_route.odb
-	$(PORT_ORFS) do-finish do-gds
+	@mkdir -p $(dir $(PORT_FILL_RULES))
+	python3 $(PORT_DIR)/fill_rules.py $(PORT_PLATFORM_FILL) $(PORT_FILL_RULES)
+	$(PORT_ORFS) FILL_CONFIG=$(PORT_FILL_RULES) do-finish do-gds
 
 # Hand-off views
 # The LEF and the Liberty of each corner are written by the chip flow's

@@ -37,7 +37,7 @@ sdc = ["constraints/spw_router_shift.sdc"]
 # and two on the south side. Each source is the centre line of the 12 um
 # ring level with a pad's centre.
 [power]
-sources.VDD = [["TopMetal2", 830.0, 2587.34], ["TopMetal2", 1930.0, 2587.34], ["TopMetal2", 840.0, 338.38], ["TopMetal2", 2072.0, 338.38]]
+sources.VDD = [["TopMetal2", 830.0, 2590.34], ["TopMetal2", 1930.0, 2590.34], ["TopMetal2", 840.0, 335.38], ["TopMetal2", 2072.0, 335.38]]
 sources.VSS = [["TopMetal2", 1105.0, 2573.34], ["TopMetal2", 2205.0, 2573.34], ["TopMetal2", 952.0, 352.38], ["TopMetal2", 2184.0, 352.38]]
 
 # pad cells

@@ -20,13 +20,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring, rails and mesh
 # The partitions draw about 116 mW of the chip's 140 mW, all through the
-# TopMetal2 straps that cross them and the ring. With 5 um rings and 2.2 um
-# straps the chip's grid dropped 3.1% at the partitions' pins (with their
-# current set in scripts/check_ir.tcl), over its 2.0% share. The rings are
-# now 12 um wide, which still leaves the 42.88 um between core and pads room
-# for both, and the TopMetal2 straps 8 um.
+# TopMetal2 straps that cross them and the ring, so the rings are 12 um wide
+# and the TopMetal2 straps 8 um, to keep the chip's share of IR drop under
+# 2.0% at the partitions' pins (with their current set in
+# scripts/check_ir.tcl). The ring runs on TopMetal2 along the north and south
+# sides, where its two 12 um lines run side by side over the core's width:
+# rule TM2.bR asks 5.0 um between TopMetal2 lines wider than 5.0 um over a
+# run of more than 50 um, so the rings stand 5.0 um apart. Offset, rings and
+# space take 33.5 um of the 42.88 um between core and pads.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 2.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 5.0 \
   -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 2.2 -pitch 25.2 -offset 13.6 -extend_to_core_ring

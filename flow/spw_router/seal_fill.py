@@ -192,12 +192,14 @@ for name, number, square_size, cell_size in (("Metal1", 8, 3.5, 4.55), ("Metal2"
     top.shapes(fill_layer).insert(pieces)
     print(f"seal_fill: {name} fill with {pieces.count()} pieces between the wires")
 
-# The kit's own script fills both top metals outside the core. It keeps
-# its squares off the fill already there (the flow's density fill over the
-# core) but not 3 um away from it, and along the core's east edge 93 pairs
-# came 1.47 um apart (rule TM2Fil.b, run chip-route-8). The existing fill,
-# grown by the rules' 3.0 um, is therefore drawn on the no-fill layers for
-# the kit's script and taken away again after it.
+# The kit's own script fills both top metals over the whole die inside the
+# seal ring, 3.0 um clear of drawn TopMetal1 and TopMetal2 (rules TM1Fil.c
+# and TM2Fil.c). TopMetal2 over the partitions is filled here alone, since
+# their own density fill leaves it out (flow/spw_port/fill_rules.py). The
+# kit's script keeps its squares off fill already there (the partitions'
+# TopMetal1 fill) but not 3.0 um away from it (rules TM1Fil.b and TM2Fil.b),
+# so that fill, grown by 3.0 um, is drawn on the no-fill layers for the
+# kit's script and taken away again after it.
 macros = pathlib.Path(os.environ["KLAYOUT_PATH"]) / "tech" / "macros"
 kept_clear = []
 for number in (126, 134):

@@ -182,7 +182,7 @@ checks and `signoff run --early`. It ends with `ci: 9 passed, 0 failed`.
 | `make -f flow/spw_router.mk chip-gds` | the chip to GDS with seal ring and fill, through `chip-clock` and `chip-eco` |
 | `make views` | both levels, then the hand-off views |
 | `make scan-shift` | a shift through every chain of both levels |
-| `make own-checks` | placed cells, top metals, nets routed round a partition, IR drop and flat timing |
+| `make own-checks` | placed cells, signals kept off the top metals, top-metal spacing and fill (TM2.bR, TM2Fil.c, TM1Fil.c), nets routed round a partition, IR drop and flat timing |
 | `make signoff` | `make views`, flow checks, scan shift, reset check, both sign-offs and `make own-checks` |
 | `make release` | `signoff run --release` on both levels, under `build/release/` |
 
