@@ -363,6 +363,15 @@ not measure it.
      - 0
      - clean: DRC 3 of 3, LVS passes
      - balancing target 3.979 ns at slow, 721 cells; clk_scan insertion 5.170 ns; power 101.44 mW; 65,058 cells and 687 spares; cell area 401,632 um2
+   * - top-metal-rules
+     - 96352fd (clean clone, empty build)
+     - core ring's TopMetal2 lines 5.0 um apart (TM2.bR), partition fill without TopMetal2 (TM2Fil.c), own check ``check_top_metals.py``; ``make signoff`` and ``make release``: partition SIGNOFF PASS, chip's ``record`` passing against run revision-0x03-clean's figures with the top-layer row open; flat timing 368 of 368; no TM2.bR, TM2Fil.c or TM1Fil.c marker over the chip
+     - sign-off +0.057 (slow), +0.318 (fast); flat clk_core +0.057, clk_link +0.921, clk_cfg +1.108 (slow)
+     - 0
+     - sign-off +0.052 func, +0.040 shift (fast); flat +0.052 func (fast), reserve met; clk_scan +0.126 (slow), +0.040 (fast)
+     - 0
+     - DRC 3 of 3 and LVS pass (``make release``); own top-metal check clean
+     - balancing target 3.987 ns at slow, 742 cells; clk_scan insertion 5.202 ns; power 101.58 mW; 65,058 cells and 687 spares; cell area 402,116 um2
 
 Records:
 
@@ -439,3 +448,7 @@ Records:
 * ``revision-0x03-clean.rst``: the cause of those misses, the floorplan
   trials to global routing, the first clean clone that stopped at the clock
   stage, and the clean build of 217e697 with its sign-off and own checks.
+* ``top-metal-rules.rst``: the core ring's TopMetal2 spacing (TM2.bR) and the
+  partition's TopMetal2 fill (TM2Fil.c) that the sign-off's DRC does not
+  show, their own check, and the clean build of 96352fd with its sign-off,
+  own checks and the kit's decks on cut-outs.

@@ -11,12 +11,12 @@ CHECK_GDS), with the kit's rule values read from its DRC deck's rule table:
   TM2Fil.c  TopMetal2 fill 3.0 um or more from drawn TopMetal2
   TM1Fil.c  TopMetal1 fill 3.0 um or more from drawn TopMetal1
 
-The sign-off runs the kit's main deck on the chip, which has no fill rules,
-and leaves the deck with the fill rules out at this size. The main deck's
-TM2.bR measures from all TopMetal2 to its wide part as a second layer, and
-gave no marker between two 12 um lines 2 um apart over 2.35 mm, which a space
-check of TopMetal2 alone finds. This script measures TopMetal2 alone and then
-asks which side of each pair is wide.
+The sign-off runs the kit's main deck, whose default tables hold no fill
+rules, and its extra deck, which has neither TM2Fil.c nor TM2.bR. The main
+deck's TM2.bR measures from all TopMetal2 to its wide part as a second layer,
+and gave no marker between two 12 um lines 2 um apart over 2.35 mm, which a
+space check of TopMetal2 alone finds. This script measures TopMetal2 alone
+and then asks which side of each pair is wide.
 
 Writes build/own/top_metals/summary.txt (TOP_METALS_OUT) with a PASS or MISS
 line for each rule and the first places of each miss. Exits 1 on a miss and

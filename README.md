@@ -12,25 +12,26 @@ configuration clocks are divided from it by 2 and 4.
 
 ![The chip, routed](doc/images/chip_final.png)
 
-*The routed chip of run revision-0x03-clean, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
+*The routed chip of run top-metal-rules, drawn by `flow/spw_router/image.tcl` (`make -f flow/spw_router.mk chip-image`).*
 
 ## Status
 
 Revision 0x03 is the newest layout, from `rtl/` as of commit 80d9eed, built
-at both levels by a clean clone of commit 217e697 (run
-revision-0x03-clean). Port 0's switch input takes path address 0 and a
-table entry naming port 0 as unusable routes, and spills such a packet,
-counted in `SPILLED[31:16]`. Each kind of `clk_core` event adds to a running
-total, and `cfg_regs` adds its growth once a `clk_cfg` cycle. It also
-carries revision 0x02's table write protection (`CONTROL[3]`), and `ID`
-reads 0x52545203. In that clone's `make signoff` the partition is SIGNOFF
-PASS. The chip is SIGNOFF FAIL on `record` alone besides the open routing
-top-layer row (`tool:`): `runs/signoff.csv` held the figures of the earlier
-layout of run revision-0x03, from which this one moves the cell area by
--2.7%, the wire length by -5.8% and the excepted endpoints from 150 to 162.
-The file now holds this build's figures (`--record` on the same build).
-Every own check passes, flat timing with 368 figures. Revision 0x03 is not
-a release.
+at both levels by a clean clone of commit 96352fd (run top-metal-rules).
+Port 0's switch input takes path address 0 and a table entry naming port 0
+as unusable routes, and spills such a packet, counted in `SPILLED[31:16]`.
+Each kind of `clk_core` event adds to a running total, and `cfg_regs` adds
+its growth once a `clk_cfg` cycle. It also carries revision 0x02's table
+write protection (`CONTROL[3]`), and `ID` reads 0x52545203. In that clone's
+`make signoff` the partition is SIGNOFF PASS and the chip SIGNOFF OPEN, with
+only the routing top-layer row open (`tool:`), so the chip is not signed
+off; its `record` passes against the figures of run revision-0x03-clean.
+Every own check passes, flat timing with 368 figures. The core ring's
+TopMetal2 lines stand 5.0 um apart (rule TM2.bR), and the partitions carry
+no TopMetal2 fill, which the chip draws over them clear of its straps (rule
+TM2Fil.c); `scripts/check_top_metals.py` judges both on the whole chip GDS,
+since the sign-off's DRC does not show them. Revision 0x03 is not a
+release.
 
 Release 1.6 is not made. It was to be revision 0x02, a metal-only change on
 release 1.5's masks, and release 1.5's routed database went with the machine
@@ -50,26 +51,26 @@ are listed in `runs/index.rst`. Every figure is from the run named in its row.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| setup | 0 ns | sign-off +0.099 ns slow, +0.866 typical, +0.317 fast in func, +11.40, +10.44 and +9.90 ns in shift; partition +0.459 ns. Flat at slow +0.099 (clk_core), +0.926 (clk_link), +1.061 (clk_cfg) | revision-0x03-clean |
-| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.150 ns slow, +0.063 ns fast in func, +0.265 ns slow and +0.042 ns fast in shift; partition +0.106 ns. Flat at fast +0.063 (clk_core), +0.101 (clk_cfg), +0.151 (clk_link), clk_scan in shift +0.011 with the reserve met (+0.042 outside the partitions' own clocks); at slow clk_scan +0.265 | revision-0x03-clean |
-| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.69 ns at least (slow), hold +0.284 ns at least (fast) | revision-0x03-clean |
-| `Din` lead at the partition pins, flat | 1.0 ns | at least 1.16 ns (fast) | revision-0x03-clean |
-| clock insertion from the pad, flat, slow | 6.0 ns | 3.79 (clk_core), 3.69 (clk_link), 3.74 (clk_cfg), 5.62 at most (rx_clk), 5.17 (clk_scan) | revision-0x03-clean |
-| skew within a domain and at crossings, flat | 0.7 ns | slow 0.343 (clk_core), 0.233 (clk_link), 0.264 (clk_cfg), crossings 0.200 and 0.154, clk_scan 0.612. Typical 0.370 and clk_scan 0.530, fast 0.384 and clk_scan 0.527 | revision-0x03-clean |
-| Dout-Sout skew at the pads, flat | 1.0 ns | 0.723 ns at most (slow, rise against fall, port 2), each pair judged late against early with the derates, both ways | revision-0x03-clean |
-| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.715% in sign-off, partition 0.084%. `check_ir.sh` 1.000% at the chip, 1.179% across the levels (VDD) | revision-0x03-clean |
-| DRC and LVS | clean | DRC 3 of 3 with no marker, LVS passes, at both levels | revision-0x03-clean |
-| cells as placed | about 79,000 (specification's estimate) | 65,058 functional cells (11,621 a partition, 18,574 top) and 687 spares apart, 17.6% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | revision-0x03-clean |
-| SRAMs | 14 | 14 | revision-0x03-clean |
-| die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | revision-0x03-clean |
-| utilization | 54% partitions, 52% top regions | partition 54.9%. Chip placed: north band 61.2%, centre column 43.6%, channels 0.8% | revision-0x03-clean |
+| setup | 0 ns | sign-off +0.057 ns slow, +0.867 typical, +0.318 fast in func, +11.41, +10.44 and +9.88 ns in shift; partition +0.459 ns. Flat at slow +0.057 (clk_core), +0.921 (clk_link), +1.108 (clk_cfg) | top-metal-rules |
+| hold | 0 ns; flat at fast 0.03 ns outside a partition's own clocks | sign-off +0.139 ns slow, +0.052 ns fast in func, +0.126 ns slow and +0.040 ns fast in shift; partition +0.106 ns. Flat at fast +0.059 (clk_core), +0.052 (clk_cfg), +0.151 (clk_link), +0.041 (rx_clk, inside the partitions), clk_scan in shift +0.040, the reserve met in every clock; at slow clk_scan +0.126 | top-metal-rules |
+| clock-gate enable checks, flat | every gate, 0 ns | 1,728 of 1,728 gates in both modes at every corner; setup +3.69 ns at least (slow), hold +0.284 ns at least (fast) | top-metal-rules |
+| `Din` lead at the partition pins, flat | 1.0 ns | at least 1.165 ns (fast) | top-metal-rules |
+| clock insertion from the pad, flat, slow | 6.0 ns | 3.75 (clk_core), 3.69 (clk_link), 3.75 (clk_cfg), 5.62 at most (rx_clk), 5.20 (clk_scan) | top-metal-rules |
+| skew within a domain and at crossings, flat | 0.7 ns | slow 0.282 (clk_core), 0.236 (clk_link), 0.279 (clk_cfg), crossings 0.199 and 0.162, clk_scan 0.629. Typical 0.303 and clk_scan 0.463, fast 0.367 and clk_scan 0.466 | top-metal-rules |
+| Dout-Sout skew at the pads, flat | 1.0 ns | 0.725 ns at most (slow, rise against fall, port 2), each pair judged late against early with the derates, both ways | top-metal-rules |
+| static IR drop | 1.0% partition, 2.0% chip, 3% in all | chip 0.718% in sign-off, partition 0.084%. `check_ir.sh` 1.005% at the chip, 1.185% across the levels (VDD) | top-metal-rules |
+| DRC and LVS | clean | DRC 3 of 3 with no marker (the kit's extra deck included in `make signoff`), LVS passes, at both levels. TM2.bR, TM2Fil.c and TM1Fil.c, which the sign-off's decks do not judge here, have no marker over the whole chip (`check_top_metals.py`) | top-metal-rules |
+| cells as placed | about 79,000 (specification's estimate) | 65,058 functional cells (11,621 a partition, 18,574 top) and 687 spares apart, 17.6% short of the estimate, since the clock gates removed the store's 3,888 hold muxes a partition. The corrected plan (design plan, Planned size: 64,500, 11,600, 18,100 within 5%) is met (`check_cells.tcl`) | top-metal-rules |
+| SRAMs | 14 | 14 | top-metal-rules |
+| die | 673,000 um2 partition, 8,900,000 um2 chip | 656,102 um2 and 8,889,250 um2 | top-metal-rules |
+| utilization | 54% partitions, 52% top regions | partition 54.9%. Chip placed: north band 61.2%, centre column 43.6%, channels 0.8% | top-metal-rules |
 | transmit-buffer depth | 128 to 216 | 216 | port-place-216 |
-| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | revision-0x03-clean |
-| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | revision-0x03-clean |
-| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.1% and 96.9% | revision-0x03-clean |
-| mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | revision-0x03-clean |
-| power on the workload, typical | \- | 101.44 mW (102.53 in run revision-0x03): top clock 21.96, pads 15.88, macros 52.91 mW; partition 12.88 mW | revision-0x03-clean |
-| scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,802 in the chip's six | revision-0x03-clean |
+| credit loop | 5 clk_link cycles | 2 (`spw_port_tb +test=workload`) | top-metal-rules |
+| line use, all links both ways | 10.0 cycles a character | 10 (`spw_router_tb +test=workload`) | top-metal-rules |
+| coverage, lines and branches | 90% | partition 98.8% and 97.3%, chip 98.1% and 96.9% | top-metal-rules |
+| mutants caught | 26 of 30, 14 of 20 | partition 27 and 18, chip 30 and 16; every survivor is caught by `make bench-units` or proved equivalent (`runs/mutants.rst`) | top-metal-rules |
+| power on the workload, typical | \- | 101.58 mW (101.44 in run revision-0x03-clean): top clock 22.09, pads 15.88, macros 52.91 mW; partition 12.88 mW | top-metal-rules |
+| scan shift, every chain | passes | passes, 2,874 bits in the partition's chain and 14,802 in the chip's six | top-metal-rules |
 
 ## Revision 0x02
 
@@ -103,8 +104,17 @@ Closed:
   for exactly 4 (revision-0x03)
 - the partition, SIGNOFF PASS in `make signoff` and with `--release` from a
   clean clone (revision-0x03-clean)
-- the chip's sign-off but the top-layer row and `record`, IR drop
-  (revision-0x03-clean)
+- the chip's sign-off but the top-layer row, `record` included, IR drop
+  (top-metal-rules)
+- the kit's rules TM2.bR and TM2Fil.c, which the chip's GDS of run
+  revision-0x03-clean broke and the sign-off's DRC does not show: the core
+  ring's TopMetal2 lines stand 5.0 um apart, and the partitions' density
+  fill leaves TopMetal2 to the chip (`flow/spw_port/fill_rules.py`).
+  `scripts/check_top_metals.py` judges TM2.bR, TM2Fil.c and TM1Fil.c on the
+  whole chip GDS and finds no marker (top-metal-rules); on the floorplan GDS
+  of the earlier layout it misses 2 TM2.bR and 12,096 TM2Fil.c markers. Both
+  of the kit's decks, run on 200 um cut-outs round the three reported
+  places, leave no marker inside them (top-metal-rules)
 - every figure of flat timing, 368 of 368, `clk_scan` in shift included:
   insertion 5.170 ns at slow, hold +0.265 ns at slow and +0.011 ns at fast
   (revision-0x03-clean)
@@ -140,17 +150,19 @@ Closed:
 
 Open:
 
-- `runs/signoff.csv` holds the figures of run revision-0x03-clean, renewed
-  by a `--record` run of both levels on that build beside its `make
-  signoff`, which failed the chip's `record` against the earlier layout's
-  figures. No clean clone of the commit that holds them has run `make
-  signoff`, and no second build of the chip has been compared with the
-  first.
+- `runs/signoff.csv` holds the figures of run revision-0x03-clean, which
+  run top-metal-rules meets within the record's 2%. No second build of the
+  same commit has been compared with a first.
+- The main deck's fill tables, which hold TM2Fil.c, have not run over the
+  whole chip's final GDS, only on three cut-outs of 200 x 200 um
+  (top-metal-rules); `scripts/check_top_metals.py` judges TM2Fil.c and
+  TM1Fil.c over the whole chip. `make release` leaves the kit's extra deck
+  out at this size; `make signoff` runs it.
 - Release 1.6 is not made (run release-1.6-clone).
 - The routing top-layer row stays `tool:` at the chip, so it is not signed
   off. The chip's 33 ports are seen on TopMetal2 at y = 98
   um, the kit's bond-pad pins, and `scripts/check_top_layer.tcl` stands in
-  (signoff 1.6d, tried again on revision-0x03-clean).
+  (signoff 1.6d, tried again on top-metal-rules).
 - The interface document's sentence on the data CRC of a reply without data
   follows the design at the chip pins; the read-reply clause of
   ECSS-E-ST-50-52C was not read here.
